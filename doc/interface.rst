@@ -158,16 +158,20 @@ the last marker. The ingest is either in frame or out of frame:
   the ingest out of frame. A beat with first = 1 where no marker is due is also
   a framing error, counted, and starts a frame at that beat.
 
-After reset, after a restart of its clock (stop and restart, or a lost clock
-that returns) and after a lost clock, the ingest is out of frame. It therefore
-takes the first marker after the event, so a restarted link resumes at its
-first or, at the latest, its second frame marker.
+After reset and after a restart of its clock (a stop and restart, or a lost
+clock that returns while its stop was acknowledged from the core side) the
+ingest is out of frame, and it takes the first marker after the event. A link
+whose clock vanished and came back with no stop request cannot see the gap. It
+finds the marker where none was due, counts one framing error and starts a
+frame there. Either way a restarted link resumes at its first or, at the
+latest, its second frame marker.
 
 Each data sample is corrected in the link domain. With raw sample *x*, pedestal
 *p* of its pad and the group's threshold *z* (all 10 bits, unsigned):
 ``d = x - p`` if ``x > p``, else 0, and the sample passed on is *d* if
 ``d >= z`` and ``d > 0``, else 0. Pedestals and thresholds are written by
-configuration.
+configuration. A pedestal write takes effect at once, a threshold write at the
+next marker.
 
 A frame is written to the core only while its FIFO has room. If the FIFO is
 full when a beat of a frame must be written, the rest of the frame is dropped
@@ -190,10 +194,12 @@ more than two cycles from the window's edge, synchronizer jitter never moves a
 frame to another bin.
 
 Every bin of every row is closed exactly once and in order. A bin is empty
-when its window ends with no frame bound to it, when its frame is aborted
-(a word is more than 4 core cycles late, or the link clock is lost), or when a
-second marker arrives in the same window (the second frame is discarded and
-counted as aborted). An empty bin is counted (registers 0x0023 and 0x0024),
+when its window ends with no frame bound to it, or when its frame is aborted
+(a word is more than 4 core cycles late, the link clock is lost, or a marker
+arrives before the frame is complete). A second marker in a window whose frame
+is complete is discarded with its frame and counted as aborted, and the first
+frame is kept. While the core drains for a stop, new frames are not started
+and their bins count as empty. An empty bin is counted (registers 0x0023 and 0x0024),
 its bank count is written zero, and it clears the history of the group's four
 rows, so that they report no cluster for that bin or for the bin on either side
 of it.
@@ -218,7 +224,8 @@ For each peak the cluster is the 3 x 3 window around it:
 * ``Mp`` is the sum over the window of (*p'* - *p*) *q(t', p')*, and
   ``Mt`` the sum of (*t'* - *t*) *q(t', p')*,
 * the pad offset is ``sign(Mp) * floor(32 * |Mp| / Q)``, and the time offset is
-  ``sign(Mt) * floor(32 * |Mt| / Q)``, each in -32 to 32.
+  ``sign(Mt) * floor(32 * |Mt| / Q)``. The peak sample counts in ``Q`` but in
+  neither moment, so ``|M| < Q`` and each offset lies in -31 to 31.
 
 The cluster word (32 bits) is:
 
@@ -297,9 +304,11 @@ A stage works on a seed bin only after its rows are final: row *k*'s bin *T*
 closed and stage *k* - 1 done with seed bin *T* - dt_lo, and row *k* + 1's bin
 *T* + dt_hi closed. It also waits until stage *k* + 1 is done with seed bin
 *T* + dt_hi - 8, because its claim and chain table holds 8 bins. A stage whose
-next seed bin is more than 56 bins older than row *k*'s newest closed bin skips
-that bin and counts it (register 0x0040 + *k*). The seeds of a skipped bin end
-their chains without a tracklet, and its candidates stay unclaimed.
+next seed pair is more than 56 bins older than row *k*'s newest closed bin skips
+it, and a bin with a skipped pair is counted as skipped (register 0x0040 +
+*k*). This rule is tested at every pair, so a stage stalled on a full buffer
+can skip part of a bin. The seeds of a skipped pair end their chains without a
+tracklet, and its candidates stay unclaimed.
 
 Output records
 --------------
@@ -357,7 +366,8 @@ command, in beat order. Every command other than none gives exactly one
 read-back record with its tag and address: for a read, the register's value;
 for a write, the value written. A configuration frame that arrives while the
 previous one's commands are still executing is dropped and counted in register
-0x0028.
+0x0028. A configuration frame that is cut short (by a marker, a late word or a
+lost link clock) is dropped as if its check had failed, without a count.
 
 A command's error flag is 1, with data 0 and no effect, when:
 
@@ -514,8 +524,10 @@ counts returns either value (the order is free). A written register takes its
 new value before the next command of the frame executes, so a read after a
 write in one frame returns the new value. A write to the windows, the length
 or a threshold takes effect in each unit at its next bin, so it should be made
-while no tracks are in flight. Busy cycles count every core cycle in which the
-stage has a seed bin started and not done.
+while no tracks are in flight. Busy cycles count every core cycle from the one
+in which a stage takes a seed bin to the one in which its last claim is
+written, once per cycle however many bins overlap. Skipped bins are neither
+busy nor done. The offsets take 0 to 19, and a larger value is an error.
 
 Resets
 ------
@@ -569,11 +581,15 @@ never waits for another domain, so stops in any order and overlap end.
 On a core restart the core waits for its phase to wrap, skips dt_hi - dt_lo + 2
 bins, whose counts are written zero, and clears the row engines' history, so no
 cluster links across the stop. The feed discards every word that was in the
-FIFOs at the restart and then every word up to the next marker. The link stages
+FIFOs at the restart and then every word up to a marker that it reads with at
+most one word behind it, so that the first frame taken is current and binds to
+its own bin. This costs a few frames after a restart. The link stages
 finish the old bins. A status record with code 1 marks the restart.
 
 A link's clock can vanish. The core watches each link clock and takes it as
-absent after 8 core cycles without a change of its heartbeat. A frame in
+absent after 8 core cycles without a change of its heartbeat. The heartbeat
+also stands still while the link domain is in reset, so a link in reset is
+absent to the core. A frame in
 progress is then aborted. A stop request to a link whose clock is absent is
 acknowledged from the core side, also while the core itself is stopped, and the
 link is held gated and out of frame until its clock is present and its request
@@ -610,8 +626,10 @@ Where requests meet
      - executed in beat order
    * - a full buffer and a read-back record
      - the configuration unit waits for space; no record is lost
-   * - a stop request and a reset of one domain
+   * - a stop request and a reset of the core or merger domain
      - the reset wins; the acknowledge rises after the release, with the gate never opened
+   * - a stop request and a reset of a link domain
+     - the link is absent to the core, so the core side acknowledges at once and holds the link until its request falls
    * - an access to a group whose domain is stopped, in reset or without clock
      - ends at once with the error flag
    * - an access that times out and its late answer

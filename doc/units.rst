@@ -109,7 +109,10 @@ On ``resume`` the feed counts a restart, waits for the phase to wrap, emits
 empty closes for the gap of dt_hi - dt_lo + 2 bins (the bin counter skips
 them), discards ``fifo_rd_level`` words in each FIFO and then words up to a
 marker, and sends one status record through ``status_*`` (valid/ready).
-``clean`` is 1 at a bin boundary with no frame in progress while ``drain``.
+``clean`` is 1 while ``drain``, when both groups are between frames, owe no
+close and no restart step is pending. Events still in group 1's extra register
+reach the rows at the first edge after the restart, in order. A configuration
+frame that is cut short gets a WORD_CONFIG_END with bit 0 clear from the feed.
 
 Row engine (ctf_row_engine)
 ---------------------------
@@ -125,7 +128,10 @@ bin *T* - 1 are written to the bank at address
 counted. After the last cluster word of bin *T* - 1 is written, ``cnt_we``
 writes the count of bin *T* - 1 (``cnt_bin``, ``cnt_value``), exactly once per
 close, zero when the bin has no clusters or any of the three bins is empty.
-The history shifts at each close. ``clean`` is 1 when no bin is in process.
+The history shifts at each close. The words of bin *T* - 1 are written
+before *T*'s ``ev_ok`` is known, so an empty *T* leaves words in slots whose
+count is then 0. That is safe because stages read only slots below the count
+and never a bin 56 or more behind. ``clean`` is 1 when no bin is in process.
 
 Bank (ctf_bank)
 ---------------
@@ -158,7 +164,10 @@ seeds in sequence. A pair whose window is empty takes one iteration.
   *T* - dt_lo (stage 0: not needed), ``next_done`` at or after
   *T* + dt_hi - 8 (stage 6: not needed). ``*_valid`` 0 means nothing yet. A
   stage starts at the first bin that becomes ready after reset: its first seed
-  bin is ``seed_written_bin`` when ``seed_written_valid`` first rises.
+  bin is ``seed_written_bin`` when ``seed_written_valid`` first rises. Before
+  the next stage has done anything, table rows of bins up to the first seed bin
+  minus 2 count as free, because every bank gets its first count in the same or
+  an adjacent bin.
 * Skip: a next seed bin more than 56 bins behind ``seed_written_bin`` is
   skipped and counted.
 * Table: 8 bins x 8 slots of {claimed, chain}, where chain is
@@ -169,8 +178,9 @@ seeds in sequence. A pair whose window is empty takes one iteration.
   its own seeds' chains from stage STAGE - 1 through ``prev_tab_*``.
 * ``done_bin`` is the last seed bin finished with every claim written, and
   ``done_valid`` 1 once any bin is done.
-* Tracklets go out on ``trk_valid``/``trk_data``/``trk_ready``; the stage holds
-  while ``trk_ready`` is 0.
+* Tracklets go out on ``trk_valid``/``trk_data``/``trk_ready`` through a
+  two-entry queue. A pair that cannot commit its tracklets, and every pair
+  behind it, is squashed and issued again once the queue is empty.
 * ``drain``: finish the pair in progress, then assert ``clean`` and start no
   new pair. ``clean`` is also 1 while stalled on ``trk_ready``.
 * Counters: ``skipped_count``, ``bins_count`` (seed bins done),
