@@ -1,0 +1,67 @@
+# Shared by the layout stages
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+set_thread_count $::env(THREADS)
+
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  read_lef $::env(SRAM_LEF)
+  read_liberty $::env(SLOW_LIB)
+  read_liberty $::env(SRAM_LIB)
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::results/$name.odb
+}
+
+# Timing at the slow corner. The constraints carry the uncertainty and the
+# on-chip variation (5% on cells and nets, 10% on the SRAM's own arcs).
+proc setup_timing {} {
+  read_sdc $::env(SDC_FILE)
+  source $::env(SET_RC_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Worst setup slack, total negative slack and failing endpoints of each
+# clock, and of the reset recovery checks (path group asynchronous)
+proc report_clock_slack {file} {
+  set out [open $file w]
+  puts $out [format "%-14s %9s %10s %8s" group wns_ns tns_ns failing]
+  set groups {}
+  foreach clock [get_clocks *] {
+    lappend groups [get_name $clock]
+  }
+  lappend groups asynchronous
+  foreach group $groups {
+    set wns "-"
+    set tns 0.0
+    set failing 0
+    if {[sta::is_path_group_name $group]} {
+      set worst [find_timing_paths -path_group $group -path_delay max -group_path_count 1]
+      if {[llength $worst] > 0} {
+        set wns [format "%.3f" [sta::time_sta_ui [[lindex $worst 0] slack]]]
+      }
+      foreach path [find_timing_paths -path_group $group -path_delay max \
+          -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set tns [expr {$tns + [sta::time_sta_ui [$path slack]]}]
+        incr failing
+      }
+    }
+    puts $out [format "%-14s %9s %10.3f %8d" $group $wns $tns $failing]
+  }
+  close $out
+}
+
+proc report_stage {name} {
+  report_clock_slack $::reports/${name}_clocks.rpt
+  report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 3 > $::reports/${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 1 -digits 3 > $::reports/${name}_hold.rpt
+  report_design_area > $::reports/${name}_area.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::reports/${name}_electrical.rpt
+}

@@ -1,0 +1,78 @@
+# Settings of the implementation flow, by stage
+
+# Design
+export DESIGN_NAME = ctf
+export THREADS = 8
+
+# Kit
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+export SC_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+export SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+export TECH_LEF = $(SC_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+export SC_LEF = $(SC_DIR)/lef/sky130_fd_sc_hd.lef
+export SLOW_LIB = $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export PLACE_SITE = unithd
+export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TIE_CELL_NAME = sky130_fd_sc_hd__conb_1
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
+  sky130_fd_sc_hd__lpflow_*
+
+# Synthesis
+export SYNTH_KEEP_MODULES = ctf_ingest ctf_afifo ctf_feed ctf_row_engine ctf_bank \
+  ctf_link_stage ctf_config ctf_tracklet_writer ctf_tracklet_buffer ctf_clock_ctrl \
+  ctf_reset_sync ctf_passthrough
+
+# Floorplan
+# Core from the first synthesis at 56% (see the flow's README), on the
+# site and row grid.
+export CORE_UTILIZATION = 56
+export CORE_WIDTH = 3690.12
+export CORE_HEIGHT = 2458.88
+export CORE_MARGIN_X = 10.12
+export CORE_MARGIN_Y = 10.88
+
+# Bands from south to north; the bank bands are the SRAM's height
+export SOUTH_LOGIC_HEIGHT = 480
+export CENTRE_HEIGHT = 664
+export MACRO_CHANNEL = 60
+export MACRO_EAST_GAP = 150
+
+# Macro top edges sit 0.8 um above a multiple of 6.9 um, where the SRAM's
+# top pins meet the routing grid cleanly.
+export MACRO_GRID_Y = 6.9
+export MACRO_TOP_OFFSET = 0.8
+export MACRO_HALO = 2
+
+export PIN_ORDER_FILE = flow/pin_order.cfg
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+export MIN_ROUTING_LAYER = li1
+export MAX_ROUTING_LAYER = met4
+export POWER_LAYER = met5
+
+export TAP_DISTANCE = 14
+
+export PDN_RAIL_WIDTH = 0.48
+export PDN_MET4_WIDTH = 1.6
+export PDN_MET4_PITCH = 27.14
+export PDN_MET5_WIDTH = 1.6
+export PDN_MET5_PITCH = 27.2
+
+# Scan
+export SCAN_CHAINS = 32
+
+# Global placement
+# The placer raises the target to about 0.44 once its own repair has grown
+# the netlist; a lower start left the fewest congested edges.
+export PLACE_DENSITY = 0.35
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Placement repair and timing repair
+export SETUP_SLACK_MARGIN = 0.0
+export MAX_REPAIR_UTILIZATION = 70
+
+# Congestion estimate after placement, for the report only. li1 is kept to
+# short hops between pins.
+export GRT_LAYER_ADJUSTMENTS = li1 0.9 met1 0.3 met2 0.2 met3 0.2 met4 0.2
