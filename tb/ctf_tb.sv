@@ -230,33 +230,6 @@ module ctf_tb;
   always @(negedge link_source[0]) drive_link(0);
   always @(negedge link_source[1]) drive_link(1);
 
-  // The model's bin axis is the frame count of group 0
-  function automatic int now_bin();
-    return driven_frame[0];
-  endfunction
-
-  function automatic int bin_of(int group, int frame);
-    return stream[group].model_bin(frame);
-  endfunction
-
-  // Waits until the given beat has just been driven
-  task automatic wait_beat(int group, int frame, int beat);
-    if (driven_frame[group] > frame || (driven_frame[group] == frame && driven_beat[group] >= beat)) begin
-      error($sformatf("bench schedule: group %0d is past frame %0d beat %0d", group, frame, beat));
-      return;
-    end
-    do begin
-      @(negedge link_source[group]);
-      #0.05;
-    end while (!(driven_frame[group] == frame && driven_beat[group] == beat));
-  endtask
-
-  task automatic wait_frames(int count);
-    int target;
-    target = driven_frame[0] + count;
-    wait_beat(0, target, 0);
-  endtask
-
   // Merger port and the records it takes
   int ready_mode;
   int ready_percent;
@@ -379,1509 +352,1542 @@ module ctf_tb;
   always @(negedge link_source[1]) if (x_armed[DOMAIN_FE1] && $isunknown(stop_ack_fe1)) error("stop_ack_fe1 is unknown");
   always @(negedge clk_mrg) if (x_armed[DOMAIN_MRG] && $isunknown(stop_ack_mrg)) error("stop_ack_mrg is unknown");
 
-  // Resets and stop handshakes
-  task automatic set_reset(int domain, bit released);
-    case (domain)
-      DOMAIN_CORE: rst_core_n = released;
-      DOMAIN_FE0: rst_fe0_n = released;
-      DOMAIN_FE1: rst_fe1_n = released;
-      default: rst_mrg_n = released;
-    endcase
-  endtask
+  int next_tag;
+  int counter [int];
 
-  task automatic set_stop(int domain, bit value);
-    case (domain)
-      DOMAIN_CORE: stop_req_core = value;
-      DOMAIN_FE0: stop_req_fe0 = value;
-      DOMAIN_FE1: stop_req_fe1 = value;
-      default: stop_req_mrg = value;
-    endcase
-  endtask
+  // Sequences of the runs, kept in a class so that the simulator compiles each task once
+  class ctf_sequences;
 
-  function automatic logic acknowledge(int domain);
-    case (domain)
-      DOMAIN_CORE: return stop_ack_core;
-      DOMAIN_FE0: return stop_ack_fe0;
-      DOMAIN_FE1: return stop_ack_fe1;
-      default: return stop_ack_mrg;
-    endcase
-  endfunction
+    // The model's bin axis is the frame count of group 0
+    function int now_bin();
+      return driven_frame[0];
+    endfunction
 
-  function automatic string domain_name(int domain);
-    case (domain)
-      DOMAIN_CORE: return "core";
-      DOMAIN_FE0: return "fe0";
-      DOMAIN_FE1: return "fe1";
-      default: return "mrg";
-    endcase
-  endfunction
+    function int bin_of(int group, int frame);
+      return stream[group].model_bin(frame);
+    endfunction
 
-  task automatic wait_ack(int domain, bit value, real limit_ns);
-    real deadline;
-    deadline = $realtime + limit_ns;
-    while (acknowledge(domain) !== value && $realtime < deadline) #1.0;
-    if (acknowledge(domain) !== value) begin
-      error($sformatf("stop_ack_%s did not become %0d within %0.0f ns", domain_name(domain), value, limit_ns));
-    end
-  endtask
-
-  // Holds for the given time, then checks that the acknowledge never changed
-  task automatic hold_ack(int domain, bit value, real length_ns);
-    real deadline;
-    deadline = $realtime + length_ns;
-    while ($realtime < deadline) begin
-      #5.0;
-      if (acknowledge(domain) !== value) begin
-        error($sformatf("stop_ack_%s left %0d while held", domain_name(domain), value));
+    // Waits until the given beat has just been driven
+    task wait_beat(int group, int frame, int beat);
+      if (driven_frame[group] > frame || (driven_frame[group] == frame && driven_beat[group] >= beat)) begin
+        error($sformatf("bench schedule: group %0d is past frame %0d beat %0d", group, frame, beat));
         return;
       end
-    end
-  endtask
+      do begin
+        @(negedge link_source[group]);
+        #0.05;
+      end while (!(driven_frame[group] == frame && driven_beat[group] == beat));
+    endtask
 
-  // Configuration frames
-  int next_tag;
+    task wait_frames(int count);
+      int target;
+      target = driven_frame[0] + count;
+      wait_beat(0, target, 0);
+    endtask
 
-  function automatic ctf_command read_command(int address);
-    ctf_command command = new(OP_READ, address, 32'd0);
-    return command;
-  endfunction
+    // Resets and stop handshakes
+    task set_reset(int domain, bit released);
+      case (domain)
+        DOMAIN_CORE: rst_core_n = released;
+        DOMAIN_FE0: rst_fe0_n = released;
+        DOMAIN_FE1: rst_fe1_n = released;
+        default: rst_mrg_n = released;
+      endcase
+    endtask
 
-  function automatic ctf_command write_command(int address, logic [31:0] data);
-    ctf_command command = new(OP_WRITE, address, data);
-    return command;
-  endfunction
+    task set_stop(int domain, bit value);
+      case (domain)
+        DOMAIN_CORE: stop_req_core = value;
+        DOMAIN_FE0: stop_req_fe0 = value;
+        DOMAIN_FE1: stop_req_fe1 = value;
+        default: stop_req_mrg = value;
+      endcase
+    endtask
 
-  // What the register map gives for a command, executed in frame order
-  function automatic void predict(ctf_command command);
-    int group;
-    int offset;
-    if (command.expect_error != -1 || command.check_data) return;
-    group = group_of_address(command.address);
-    offset = command.address & 16'h00FF;
-    if (command.op == OP_WRITE) begin
-      if (group >= 0) begin
-        if (!group_register_writable(offset) || group_blocked[group]) begin
+    function logic acknowledge(int domain);
+      case (domain)
+        DOMAIN_CORE: return stop_ack_core;
+        DOMAIN_FE0: return stop_ack_fe0;
+        DOMAIN_FE1: return stop_ack_fe1;
+        default: return stop_ack_mrg;
+      endcase
+    endfunction
+
+    function string domain_name(int domain);
+      case (domain)
+        DOMAIN_CORE: return "core";
+        DOMAIN_FE0: return "fe0";
+        DOMAIN_FE1: return "fe1";
+        default: return "mrg";
+      endcase
+    endfunction
+
+    task wait_ack(int domain, bit value, real limit_ns);
+      real deadline;
+      deadline = $realtime + limit_ns;
+      while (acknowledge(domain) !== value && $realtime < deadline) #1.0;
+      if (acknowledge(domain) !== value) begin
+        error($sformatf("stop_ack_%s did not become %0d within %0.0f ns", domain_name(domain), value, limit_ns));
+      end
+    endtask
+
+    // Holds for the given time, then checks that the acknowledge never changed
+    task hold_ack(int domain, bit value, real length_ns);
+      real deadline;
+      deadline = $realtime + length_ns;
+      while ($realtime < deadline) begin
+        #5.0;
+        if (acknowledge(domain) !== value) begin
+          error($sformatf("stop_ack_%s left %0d while held", domain_name(domain), value));
+          return;
+        end
+      end
+    endtask
+
+    // Configuration frames
+    function ctf_command read_command(int address);
+      ctf_command command = new(OP_READ, address, 32'd0);
+      return command;
+    endfunction
+
+    function ctf_command write_command(int address, logic [31:0] data);
+      ctf_command command = new(OP_WRITE, address, data);
+      return command;
+    endfunction
+
+    // What the register map gives for a command, executed in frame order
+    function void predict(ctf_command command);
+      int group;
+      int offset;
+      if (command.expect_error != -1 || command.check_data) return;
+      group = group_of_address(command.address);
+      offset = command.address & 16'h00FF;
+      if (command.op == OP_WRITE) begin
+        if (group >= 0) begin
+          if (!group_register_writable(offset) || group_blocked[group]) begin
+            command.expect_value(1, 0);
+          end else begin
+            command.expect_value(0, command.data);
+            if (offset == GREG_THRESHOLD) group_state[group].threshold = int'(command.data);
+            else group_state[group].pedestal[offset] = int'(command.data);
+          end
+        end else if (!core_register_exists(command.address) || !core_register_writable(command.address)) begin
+          command.expect_value(1, 0);
+        end else if (!value_in_range(command.address, command.data)) begin
           command.expect_value(1, 0);
         end else begin
           command.expect_value(0, command.data);
-          if (offset == GREG_THRESHOLD) group_state[group].threshold = int'(command.data);
-          else group_state[group].pedestal[offset] = int'(command.data);
-        end
-      end else if (!core_register_exists(command.address) || !core_register_writable(command.address)) begin
-        command.expect_value(1, 0);
-      end else if (!value_in_range(command.address, command.data)) begin
-        command.expect_value(1, 0);
-      end else begin
-        command.expect_value(0, command.data);
-        core_value[command.address] = int'(command.data);
-      end
-    end else begin
-      if (group >= 0) begin
-        if (group_blocked[group]) command.expect_value(1, 0);
-        else if (offset == GREG_THRESHOLD) command.expect_value(0, group_state[group].threshold);
-        else if (offset < GREG_THRESHOLD) command.expect_value(0, group_state[group].pedestal[offset]);
-        else command.expect_error = 0;
-      end else if (!core_register_exists(command.address)) begin
-        command.expect_value(1, 0);
-      end else if (command.address == REG_ID) begin
-        command.expect_value(0, ID_VALUE);
-      end else if (core_value.exists(command.address)) begin
-        command.expect_value(0, core_value[command.address]);
-      end else begin
-        command.expect_error = 0;
-      end
-    end
-  endfunction
-
-  function automatic ctf_frame command_frame(ctf_command commands [$], bit register_tags);
-    ctf_frame frame = new(FRAME_CONFIG);
-    frame.beat[0] = CONFIG_KEY;
-    for (int k = 1; k < BEATS - 1; k++) begin
-      if (k - 1 < commands.size()) begin
-        ctf_command command = commands[k - 1];
-        command.tag = next_tag;
-        next_tag = (next_tag + 1) & 255;
-        frame.beat[k] = command_beat(command.op, command.tag, command.address, command.data);
-        if (register_tags && (command.op == OP_READ || command.op == OP_WRITE)) begin
-          predict(command);
-          pending[command.tag] = command;
+          core_value[command.address] = int'(command.data);
         end
       end else begin
-        frame.beat[k] = command_beat(OP_NONE, 0, 0, 0);
-      end
-    end
-    frame.beat[BEATS - 1] = frame_check(frame.beat);
-    return frame;
-  endfunction
-
-  // Sends one frame of commands in place of a group-0 data frame and returns its index
-  function automatic int place_frame(ctf_frame frame, int lead);
-    frame.index = link_frame[0] + lead;
-    stream[0].place(frame);
-    return frame.index;
-  endfunction
-
-  task automatic wait_commands(ctf_command commands [$], int index, int limit_frames);
-    bit all_done;
-    do begin
-      @(posedge clk_core);
-      all_done = 1;
-      foreach (commands[i]) if (commands[i].op inside {OP_READ, OP_WRITE} && !commands[i].done) all_done = 0;
-    end while (!all_done && driven_frame[0] < index + limit_frames);
-    foreach (commands[i]) begin
-      ctf_command command = commands[i];
-      if (!(command.op inside {OP_READ, OP_WRITE})) continue;
-      if (!command.done) begin
-        error($sformatf("no read-back for tag %0d address %h", command.tag, command.address));
-        pending.delete(command.tag);
-        continue;
-      end
-      if (command.expect_error != -1 && command.error != command.expect_error) begin
-        error($sformatf("address %h: error flag %0d, expected %0d", command.address, command.error, command.expect_error));
-      end else if (command.check_data && command.result != command.expect_data) begin
-        error($sformatf("address %h: data %h, expected %h", command.address, command.result, command.expect_data));
-      end
-    end
-  endtask
-
-  task automatic run_commands(ctf_command commands [$]);
-    ctf_command part [$];
-    foreach (commands[i]) begin
-      part.push_back(commands[i]);
-      if (part.size() == COMMANDS_PER_FRAME || i == commands.size() - 1) begin
-        ctf_frame frame;
-        int index;
-        frame = command_frame(part, 1);
-        index = place_frame(frame, 2);
-        wait_beat(0, index + 1, 0);
-        wait_commands(part, index, 80);
-        part.delete();
-      end
-    end
-  endtask
-
-  task automatic read_registers(int addresses [$], ref int values [int]);
-    ctf_command commands [$];
-    foreach (addresses[i]) commands.push_back(read_command(addresses[i]));
-    run_commands(commands);
-    foreach (commands[i]) values[commands[i].address] = commands[i].done && !commands[i].error ? int'(commands[i].result) : -1;
-  endtask
-
-  // Bring-up: resets, binding phase, settings and pedestals
-  task automatic start_clocks();
-    clk_core = 1'b0;
-    clk_mrg = 1'b0;
-    clk_scan = 1'b0;
-    link_source[0] = 1'b0;
-    link_source[1] = 1'b0;
-    clocks_started = 1;
-    fork
-      core_clock();
-      link_clock(0);
-      link_clock(1);
-      merger_clock();
-      scan_clock();
-    join_none
-  endtask
-
-  task automatic release_all(real length_ns);
-    for (int d = 0; d < 4; d++) set_reset(d, 1'b0);
-    #(length_ns);
-    set_reset(DOMAIN_MRG, 1'b1);
-    #0.7;
-    set_reset(DOMAIN_CORE, 1'b1);
-    #1.9;
-    set_reset(DOMAIN_FE0, 1'b1);
-    #2.3;
-    set_reset(DOMAIN_FE1, 1'b1);
-    #100.0;
-    for (int d = 0; d < 4; d++) x_armed[d] = 1;
-  endtask
-
-  function automatic ctf_ingest_state pedestal_plan(int mode, int group);
-    ctf_ingest_state state = new();
-    if (mode == PEDESTALS_FULL) begin
-      foreach (state.pedestal[i]) state.pedestal[i] = random.between(20, 90);
-      state.threshold = 8;
-    end else if (mode == PEDESTALS_SPARSE) begin
-      for (int i = 0; i < 10; i++) state.pedestal[random.below(DEAD_INDEX)] = random.between(3, 12);
-      state.threshold = 5;
-    end
-    state.pedestal[DEAD_INDEX] = 55 + group;
-    return state;
-  endfunction
-
-  function automatic void settings_commands(ref ctf_command commands [$]);
-    commands.push_back(write_command(REG_PEAK_THRESHOLD, settings.peak_threshold));
-    commands.push_back(write_command(REG_PAD_WINDOW, ((settings.pad_hi & 31) << 8) | (settings.pad_lo & 31)));
-    commands.push_back(write_command(REG_TIME_WINDOW, ((settings.dt_hi & 7) << 8) | (settings.dt_lo & 7)));
-    commands.push_back(write_command(REG_MIN_LENGTH, settings.min_length));
-  endfunction
-
-  function automatic void core_defaults();
-    core_value.delete();
-    core_value[REG_PEAK_THRESHOLD] = 20;
-    core_value[REG_PAD_WINDOW] = 32'h021E;
-    core_value[REG_TIME_WINDOW] = 32'h0107;
-    core_value[REG_MIN_LENGTH] = 3;
-    core_value[REG_OFFSET0] = 10;
-    core_value[REG_OFFSET1] = 10;
-  endfunction
-
-  // Reads the marker phases, centres both groups in their windows and finds which group-1 frame meets which group-0 frame
-  task automatic align_groups();
-    ctf_command commands [$];
-    int phase [GROUPS];
-    int offset [GROUPS];
-    int difference;
-    int shift;
-    commands.push_back(read_command(REG_ID));
-    commands.push_back(read_command(REG_BIN));
-    commands.push_back(read_command(REG_PHASE0));
-    commands.push_back(read_command(REG_PHASE1));
-    settings_commands(commands);
-    run_commands(commands);
-    phase[0] = int'(commands[2].result);
-    phase[1] = int'(commands[3].result);
-    for (int g = 0; g < GROUPS; g++) begin
-      if (phase[g] < 0 || phase[g] >= PHASES) error($sformatf("marker phase of group %0d reads %0d", g, phase[g]));
-      offset[g] = (10 - phase[g] + PHASES) % PHASES;
-      phase_seen[g] = phase[g];
-    end
-
-    // A group's bin is floor((marker cycle + 9) / 20) once its offset is set, so compare the two markers' cycles
-    difference = (phase[1] - phase[0] + 2 * PHASES) % PHASES;
-    if (difference >= PHASES / 2) difference -= PHASES;
-    shift = ((phase[0] + difference + 9 + PHASES) / PHASES) - ((phase[0] + 9 + PHASES) / PHASES);
-    stream[1].shift = stream[1].shift + shift - current_shift;
-    current_shift = shift;
-    note($sformatf("marker phases %0d and %0d, offsets %0d and %0d, group 1 frames shifted by %0d",
-                   phase[0], phase[1], offset[0], offset[1], shift));
-    commands.delete();
-    commands.push_back(write_command(REG_OFFSET0, offset[0]));
-    commands.push_back(write_command(REG_OFFSET1, offset[1]));
-    run_commands(commands);
-  endtask
-
-  task automatic check_phases();
-    ctf_command commands [$];
-    commands.push_back(read_command(REG_PHASE0));
-    commands.push_back(read_command(REG_PHASE1));
-    commands.push_back(read_command(REG_OFFSET0));
-    commands.push_back(read_command(REG_OFFSET1));
-    run_commands(commands);
-    for (int g = 0; g < GROUPS; g++) begin
-      int moved;
-      moved = (int'(commands[g].result) - phase_seen[g] + PHASES) % PHASES;
-      if (moved > 1 && moved < PHASES - 1) begin
-        error($sformatf("marker phase of group %0d moved from %0d to %0d", g, phase_seen[g], commands[g].result));
-      end
-    end
-  endtask
-
-  task automatic program_pedestals(int mode);
-    ctf_command commands [$];
-    for (int g = 0; g < GROUPS; g++) begin
-      ctf_ingest_state plan;
-      plan = pedestal_plan(mode, g);
-      commands.push_back(write_command(REG_GROUP_BASE + 16'h100 * g + GREG_THRESHOLD, plan.threshold));
-      foreach (plan.pedestal[i]) begin
-        if (plan.pedestal[i] != 0) commands.push_back(write_command(REG_GROUP_BASE + 16'h100 * g + i, plan.pedestal[i]));
-      end
-      stream[g].set_belief(plan);
-      stream[g].noise_limit = mode == PEDESTALS_FULL ? 7 : mode == PEDESTALS_SPARSE ? 4 : 0;
-    end
-    run_commands(commands);
-  endtask
-
-  // Returns the first model bin that may carry tracks
-  task automatic bring_up(int pedestal_mode, real reset_ns, output int first_bin);
-    release_all(reset_ns);
-    wait_frames(4);
-    align_groups();
-    program_pedestals(pedestal_mode);
-    check_phases();
-    first_bin = now_bin() + 3;
-    board.begin_segment(first_bin - 2, settings);
-  endtask
-
-  // After a core reset: defaults back, bin counter and phase restarted
-  task automatic bring_up_core(output int first_bin);
-    ctf_command commands [$];
-    int values [int];
-    core_defaults();
-    wait_frames(3);
-    commands.push_back(read_command(REG_PEAK_THRESHOLD));
-    commands.push_back(read_command(REG_PAD_WINDOW));
-    commands.push_back(read_command(REG_TIME_WINDOW));
-    commands.push_back(read_command(REG_MIN_LENGTH));
-    commands.push_back(read_command(REG_OFFSET0));
-    commands.push_back(read_command(REG_OFFSET1));
-    commands.push_back(read_command(REG_RESTARTS));
-    commands.push_back(read_command(REG_CONFIG_BUSY));
-    commands.push_back(read_command(REG_OVERFLOW));
-    commands.push_back(read_command(REG_SKIPPED));
-    commands.push_back(read_command(REG_TRACKLETS + 6));
-    commands.push_back(read_command(REG_BIN));
-    run_commands(commands);
-    for (int i = 6; i <= 10; i++) begin
-      if (commands[i].result != 0) error($sformatf("register %h reads %0d after a core reset", commands[i].address, commands[i].result));
-    end
-    if (commands[11].result > 40) error($sformatf("bin counter reads %0d soon after a core reset", commands[11].result));
-    align_groups();
-    check_phases();
-    first_bin = now_bin() + 3;
-    board.begin_segment(first_bin - 2, settings);
-    expected_restarts = 0;
-  endtask
-
-  // Final reads, comparison and verdict
-  int counter [int];
-
-  task automatic read_counters();
-    int addresses [$];
-    for (int a = REG_EMPTY0; a <= REG_CONFIG_BUSY; a++) addresses.push_back(a);
-    for (int r = 0; r < ROWS; r++) addresses.push_back(REG_OVERFLOW + r);
-    for (int k = 0; k < STAGES; k++) begin
-      addresses.push_back(REG_SKIPPED + k);
-      addresses.push_back(REG_STAGE_BINS + k);
-      addresses.push_back(REG_STAGE_BUSY + k);
-      addresses.push_back(REG_TRACKLETS + k);
-    end
-    for (int g = 0; g < GROUPS; g++) begin
-      if (group_blocked[g]) continue;
-      addresses.push_back(REG_GROUP_BASE + 16'h100 * g + GREG_DROPPED);
-      addresses.push_back(REG_GROUP_BASE + 16'h100 * g + GREG_FRAMING);
-    end
-    if (!group_blocked[0]) addresses.push_back(REG_GROUP_BASE + GREG_BAD_CONFIG);
-    read_registers(addresses, counter);
-  endtask
-
-  task automatic drain_tail();
-    int target;
-    target = scene.last_live + 40;
-    if (target > now_bin()) wait_beat(0, target, 0);
-    while ($realtime - last_tracklet_ns < 30 * 20 * core_period) wait_frames(5);
-  endtask
-
-  task automatic finish_run();
-    int last_bin;
-    int failures;
-    drain_tail();
-    last_bin = now_bin() - 4;
-    read_counters();
-    wait_frames(4);
-    if (pending.size() != 0) error($sformatf("%0d commands still wait for a read-back", pending.size()));
-    failures = board.resolve(last_bin);
-    if ($test$plusargs("dump")) dump_model();
-    foreach (board.outage[i]) begin
-      ctf_outage entry = board.outage[i];
-      note($sformatf("%s: first bin without a frame %0d, first bin with one %0d", entry.name,
-                     entry.first_absent[entry.absent_choice], entry.first_present[entry.present_choice]));
-    end
-    foreach (board.segment[s]) begin
-      note($sformatf("segment from model bin %0d to %0d: core bin = model bin + %0d (mod 256), %0d tracklets agree on it",
-                     board.segment[s].first_bin, board.segment[s].last_bin, board.segment[s].delta, board.segment[s].votes));
-    end
-    note($sformatf("tracklets: %0d matched, %0d missing, %0d unexpected, %0d in excluded bins",
-                   board.matched, board.missing, board.unexpected, board.excluded));
-    for (int k = 0; k < STAGES; k++) if (board.lost[k] > 0) note($sformatf("stage %0d: %0d tracklets lost to a reset", k, board.lost[k]));
-    if (failures > 0) error($sformatf("%0d tracklets differ from the model", failures));
-    if (board.matched == 0) error("no tracklet matched the model");
-    check_counters();
-    note($sformatf("pass-through: %0d valid words in, %0d out, %0d words compared", pass_count_in, pass_count_out, pass_driven - 2));
-    if (pass_count_out < pass_count_in - 2 || pass_count_out > pass_count_in) error("pass-through word count differs");
-  endtask
-
-  task automatic dump_model();
-    for (int k = 0; k < STAGES; k++) $display("stage %0d: model %0d, received %0d", k, board.model_tracklets(k), board.received(k));
-    for (int k = 0; k < STAGES; k++) begin
-      foreach (board.tracklet[k].word[i]) if (i < 3) $display("DUT stage %0d: %s", k, record_text(board.tracklet[k].word[i]));
-    end
-    foreach (board.segment[s]) begin
-      ctf_finder finder = board.segment[s].finder;
-      for (int t = 0; t < finder.bin_count && t < 60; t++) begin
-        string line;
-        line = $sformatf("bin %0d:", board.segment[s].first_bin + t);
-        for (int r = 0; r < ROWS; r++) begin
-          line = {line, $sformatf(" |r%0d", r)};
-          foreach (finder.clusters[r].bin[t].item[i]) line = {line, $sformatf(" %0d", finder.clusters[r].bin[t].item[i].pad)};
-        end
-        $display("%s", line);
-      end
-    end
-  endtask
-
-  task automatic check_counters();
-    for (int k = 0; k < STAGES; k++) begin
-      if (!skips_allowed && counter[REG_SKIPPED + k] != 0) error($sformatf("stage %0d skipped %0d bins", k, counter[REG_SKIPPED + k]));
-      if (exact_counts && counter[REG_TRACKLETS + k] != board.received(k)) begin
-        error($sformatf("stage %0d counts %0d tracklets sent, the merger took %0d", k, counter[REG_TRACKLETS + k], board.received(k)));
-      end
-      if (counter[REG_STAGE_BINS + k] <= 0) error($sformatf("stage %0d counts no seed bins done", k));
-    end
-    for (int r = 0; r < ROWS; r++) begin
-      if (exact_counts && counter[REG_OVERFLOW + r] != board.model_overflow(r)) begin
-        error($sformatf("row %0d counts %0d clusters lost to overflow, the model %0d", r, counter[REG_OVERFLOW + r], board.model_overflow(r)));
-      end
-    end
-    if (counter[REG_RESTARTS] != expected_restarts) error($sformatf("core restarts read %0d, expected %0d", counter[REG_RESTARTS], expected_restarts));
-    if (board.status.size() != expected_restarts && exact_counts) begin
-      error($sformatf("%0d status records, expected %0d", board.status.size(), expected_restarts));
-    end
-    if (counter[REG_CONFIG_BUSY] != expected_busy_drop) error($sformatf("busy drops read %0d, expected %0d", counter[REG_CONFIG_BUSY], expected_busy_drop));
-    for (int g = 0; g < GROUPS; g++) begin
-      int base;
-      if (group_blocked[g]) continue;
-      base = REG_GROUP_BASE + 16'h100 * g;
-      if (counter[base + GREG_FRAMING] != expected_framing[g]) begin
-        error($sformatf("group %0d framing errors read %0d, expected %0d", g, counter[base + GREG_FRAMING], expected_framing[g]));
-      end
-      if (counter[base + GREG_DROPPED] < dropped_minimum[g] || (dropped_minimum[g] == 0 && counter[base + GREG_DROPPED] != 0)) begin
-        error($sformatf("group %0d dropped frames read %0d, expected %0s%0d", g, counter[base + GREG_DROPPED],
-                        dropped_minimum[g] == 0 ? "" : "at least ", dropped_minimum[g]));
-      end
-    end
-    if (!group_blocked[0] && counter[REG_GROUP_BASE + GREG_BAD_CONFIG] != expected_bad_check) begin
-      error($sformatf("failed checks read %0d, expected %0d", counter[REG_GROUP_BASE + GREG_BAD_CONFIG], expected_bad_check));
-    end
-  endtask
-
-  // The figure comes from the counters' growth while tracks were in flight
-  task automatic print_throughput(int first_bin, int last_bin, ref int load_start [int], ref int load_end [int]);
-    int stage;
-    int bin_total;
-    int total;
-    real worst;
-    bin_total = last_bin - first_bin + 1;
-    total = 0;
-    for (int k = 0; k < STAGES; k++) total += board.received(k);
-    note($sformatf("throughput: %0d clusters and %0d tracklets in %0d bins, %0.2f clusters per row and bin, %0.2f tracklets per bin",
-                   board.model_clusters(), total, bin_total, real'(board.model_clusters()) / (ROWS * bin_total), real'(total) / bin_total));
-    worst = 0.0;
-    stage = 0;
-    for (int k = 0; k < STAGES; k++) begin
-      int bins_done;
-      int busy;
-      real cycles;
-      bins_done = load_end[REG_STAGE_BINS + k] - load_start[REG_STAGE_BINS + k];
-      busy = load_end[REG_STAGE_BUSY + k] - load_start[REG_STAGE_BUSY + k];
-      cycles = bins_done > 0 ? real'(busy) / bins_done : 0.0;
-      note($sformatf("stage %0d: %0d seed bins in %0d busy cycles under load, %0.2f cycles per bin", k, bins_done, busy, cycles));
-      if (bins_done <= 0) error($sformatf("stage %0d finished no bin under load", k));
-      if (cycles > worst) begin
-        worst = cycles;
-        stage = k;
-      end
-    end
-    note($sformatf("busiest stage %0d takes %0.2f of the 20 core cycles of a bin, so it keeps up with bins at %0.2f MHz (5.01 MHz needed)",
-                   stage, worst, 1000.0 / (worst * core_period)));
-    $display("FIGURE bin_cycles %0.2f", worst);
-    if (worst >= 16.0) error($sformatf("busiest stage takes %0.2f cycles per bin, limit 16", worst));
-  endtask
-
-  // Outages named in model bins
-  function automatic void add_outage(string name, bit group0, bit group1, int absent_early, int absent_late,
-                                     int present_early, int present_late);
-    ctf_outage entry = new(name, group0, group1, absent_early, absent_late, present_early, present_late);
-    board.add_outage(entry);
-  endfunction
-
-  // A link stops at its next frame end and resumes at the first or second marker after the request falls
-  task automatic link_stop(int group, int hold_frames);
-    int domain;
-    int stop_frame;
-    int resume_frame;
-    domain = group == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
-    stop_frame = link_frame[group] + 1;
-    wait_beat(group, stop_frame, 8);
-    set_stop(domain, 1'b1);
-    wait_ack(domain, 1'b1, 40 * link_period);
-    group_blocked[group] = 1;
-    resume_frame = stop_frame + hold_frames;
-    wait_beat(group, resume_frame, 6);
-    set_stop(domain, 1'b0);
-    wait_ack(domain, 1'b0, 10 * link_period);
-    group_blocked[group] = 0;
-    add_outage($sformatf("stop of link %0d", group), group == 0, group == 1, bin_of(group, stop_frame + 1), bin_of(group, stop_frame + 1),
-               bin_of(group, resume_frame + 1), bin_of(group, resume_frame + 2));
-  endtask
-
-  // The core stops at a bin boundary after the frame in progress, and takes the first frame that starts after its restart
-  task automatic core_stop(int hold_frames, real hold_ns, output int stop_frame, output int resume_frame);
-    real acknowledged_ns;
-    stop_frame = link_frame[0] + 1;
-    wait_beat(0, stop_frame, 8);
-    set_stop(DOMAIN_CORE, 1'b1);
-    wait_ack(DOMAIN_CORE, 1'b1, 80 * core_period);
-    acknowledged_ns = $realtime;
-    if (hold_ns > 0.0) begin
-      #(acknowledged_ns + hold_ns - $realtime);
-      resume_frame = driven_frame[0];
-    end else begin
-      resume_frame = stop_frame + hold_frames;
-      wait_beat(0, resume_frame, 6);
-    end
-    set_stop(DOMAIN_CORE, 1'b0);
-    wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
-    expected_restarts++;
-    board.begin_segment(stop_frame + 3, settings);
-  endtask
-
-  function automatic void add_core_outage(string name, int stop_frame, int resume_frame, bit strict);
-    add_outage(name, 1, 1, stop_frame + 1, stop_frame + 2, resume_frame + 1, strict ? resume_frame + 1 : resume_frame + 2);
-  endfunction
-
-  // Checks the restart records against the gap the interface gives
-  task automatic check_status();
-    foreach (board.status[i]) begin
-      logic [63:0] record;
-      record = board.status[i];
-      if (record[61:56] != STATUS_RESTART) error($sformatf("status code %0d", record[61:56]));
-      if (int'(record[47:40]) != settings.restart_gap()) error($sformatf("status record skips %0d bins, expected %0d", record[47:40], settings.restart_gap()));
-      if (record[39:0] != 40'd0) error("status record bits 39:0 not zero");
-    end
-  endtask
-
-  // Runs
-  // Busy cycles and bins done of every stage, read during traffic
-  task automatic read_stage_load(ref int values [int]);
-    int addresses [$];
-    for (int k = 0; k < STAGES; k++) begin
-      addresses.push_back(REG_STAGE_BINS + k);
-      addresses.push_back(REG_STAGE_BUSY + k);
-    end
-    read_registers(addresses, values);
-  endtask
-
-  task automatic run_workload(bit wide);
-    int first_bin;
-    int last_bin;
-    int load_start [int];
-    int load_end [int];
-    if (wide) begin
-      settings.dt_lo = -2;
-      settings.dt_hi = 2;
-    end
-    bring_up(wide ? PEDESTALS_SPARSE : PEDESTALS_FULL, 300.0, first_bin);
-    read_stage_load(load_start);
-    first_bin = now_bin() + 3;
-    last_bin = first_bin + (wide ? 120 : 150);
-    scene.add_tracks(first_bin, last_bin, 2.8, wide ? 1.8 : 0.8, 1.5);
-    ready_mode = READY_RANDOM;
-    ready_percent = 90;
-    wait_beat(0, last_bin + 8, 0);
-    read_stage_load(load_end);
-    finish_run();
-    print_throughput(first_bin, last_bin, load_start, load_end);
-  endtask
-
-  task automatic run_stop_restart();
-    int first_bin;
-    int stop_frame;
-    int resume_frame;
-    int merger_frame;
-    bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-    scene.add_tracks(first_bin, first_bin + 300, 2.0, 0.8, 1.5);
-    ready_mode = READY_RANDOM;
-    ready_percent = 95;
-    wait_beat(0, first_bin + 25, 0);
-    note("stopping link 0");
-    link_stop(0, 12);
-    wait_frames(25);
-    note("stopping link 1");
-    link_stop(1, 12);
-    wait_frames(25);
-    note("stopping the core");
-    core_stop(15, 0.0, stop_frame, resume_frame);
-    add_core_outage("stop of the core", stop_frame, resume_frame, 0);
-    dropped_minimum[0] = 10;
-    dropped_minimum[1] = 10;
-    wait_frames(25);
-    note("stopping the merger domain");
-    merger_frame = now_bin();
-    set_stop(DOMAIN_MRG, 1'b1);
-    wait_ack(DOMAIN_MRG, 1'b1, 40 * merger_period);
-    wait_frames(60);
-    set_stop(DOMAIN_MRG, 1'b0);
-    wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
-    finish_run();
-    check_status();
-    note($sformatf("stop and restart took %0.0f core cycles", $realtime / core_period));
-  endtask
-
-  // Resets a link between two of its markers, releasing it just before the next marker
-  task automatic link_reset_at_marker(int group, output int reset_frame);
-    int domain;
-    ctf_ingest_state cleared;
-    domain = group == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
-    reset_frame = link_frame[group] + 1;
-    wait_beat(group, reset_frame, 8);
-    set_reset(domain, 1'b0);
-    wait_beat(group, reset_frame + 2, 0);
-    set_reset(domain, 1'b1);
-    cleared = new();
-    stream[group].set_belief(cleared);
-    group_state[group].clear();
-    add_outage($sformatf("reset of link %0d", group), group == 0, group == 1, bin_of(group, reset_frame), bin_of(group, reset_frame),
-               bin_of(group, reset_frame + 3), bin_of(group, reset_frame + 3));
-  endtask
-
-  task automatic check_group_cleared(int group);
-    ctf_command commands [$];
-    int base;
-    base = REG_GROUP_BASE + 16'h100 * group;
-    commands.push_back(read_command(base + GREG_THRESHOLD));
-    commands.push_back(read_command(base + DEAD_INDEX));
-    for (int offset = GREG_DROPPED; offset <= GREG_BAD_CONFIG; offset++) begin
-      ctf_command command = read_command(base + offset);
-      command.expect_value(0, 0);
-      if (offset == GREG_BAD_CONFIG && group == 1) command.expect_value(0, 0);
-      commands.push_back(command);
-    end
-    run_commands(commands);
-    expected_framing[group] = 0;
-    if (group == 0) expected_bad_check = 0;
-  endtask
-
-  task automatic run_reset_alone();
-    int first_bin;
-    int reset_frame;
-    int next_bin;
-    ctf_command commands [$];
-    ctf_frame frame;
-    int index;
-    logic [63:0] held;
-    int late_frame;
-    bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-    scene.add_tracks(first_bin, first_bin + 220, 2.0, 0.8, 1.5);
-    ready_mode = READY_RANDOM;
-    ready_percent = 90;
-    exact_counts = 0;
-
-    // Link 0 alone, with a marker in the first cycle after the release
-    wait_beat(0, first_bin + 20, 0);
-    note("reset of link 0");
-    link_reset_at_marker(0, reset_frame);
-    wait_frames(3);
-    check_group_cleared(0);
-
-    // Link 1 alone, while the core reads its registers
-    wait_frames(10);
-    note("reset of link 1 during register reads");
-    for (int i = 0; i < COMMANDS_PER_FRAME; i++) begin
-      ctf_command command = read_command(REG_GROUP_BASE + 16'h100 + (i < 13 ? i * 9 : GREG_THRESHOLD));
-      commands.push_back(command);
-    end
-    frame = command_frame(commands, 1);
-    foreach (commands[i]) begin
-      commands[i].expect_error = -1;
-      commands[i].check_data = 0;
-    end
-    index = place_frame(frame, 2);
-    wait_beat(0, index + 1, 2);
-    #(4 * core_period * 10);
-    late_frame = link_frame[1];
-    set_reset(DOMAIN_FE1, 1'b0);
-    #250.0;
-    set_reset(DOMAIN_FE1, 1'b1);
-    begin
-      ctf_ingest_state cleared = new();
-      stream[1].set_belief(cleared);
-    end
-    add_outage("reset of link 1", 0, 1, bin_of(1, late_frame - 1), bin_of(1, late_frame),
-               bin_of(1, late_frame + 2), bin_of(1, late_frame + 3));
-    wait_commands(commands, index, 80);
-    begin
-      int stage;
-      int error_count;
-      stage = 0;
-      error_count = 0;
-      foreach (commands[i]) begin
-        int offset;
-        int old_value;
-        offset = commands[i].address & 16'hFF;
-        old_value = offset == GREG_THRESHOLD ? group_state[1].threshold : group_state[1].pedestal[offset];
-        if (commands[i].error) begin
-          error_count++;
-          if (stage == 2) error($sformatf("read of %h failed after a read that had passed the reset", commands[i].address));
-          stage = 1;
-        end else if (stage == 0 && commands[i].result == old_value) begin
-          stage = 0;
-        end else if (commands[i].result == 0) begin
-          stage = 2;
+        if (group >= 0) begin
+          if (group_blocked[group]) command.expect_value(1, 0);
+          else if (offset == GREG_THRESHOLD) command.expect_value(0, group_state[group].threshold);
+          else if (offset < GREG_THRESHOLD) command.expect_value(0, group_state[group].pedestal[offset]);
+          else command.expect_error = 0;
+        end else if (!core_register_exists(command.address)) begin
+          command.expect_value(1, 0);
+        end else if (command.address == REG_ID) begin
+          command.expect_value(0, ID_VALUE);
+        end else if (core_value.exists(command.address)) begin
+          command.expect_value(0, core_value[command.address]);
         end else begin
-          error($sformatf("read of %h gave %0d around the reset of link 1", commands[i].address, commands[i].result));
+          command.expect_error = 0;
         end
       end
-      note($sformatf("%0d of %0d reads of link 1 ended with the error flag around its reset", error_count, commands.size()));
-      if (error_count == 0) error("no read of link 1 met its reset");
-    end
-    group_state[1].clear();
-    check_group_cleared(1);
-    commands.delete();
+    endfunction
 
-    // Core alone, with a record waiting at the merger and a configuration frame right after the release
-    wait_frames(12);
-    note("reset of the core");
-    ready_mode = READY_LOW;
-    wait (mrg_valid === 1'b1);
-    #1.0;
-    held = mrg_data;
-    reset_frame = link_frame[0] + 1;
-    scene.set_quiet_all(reset_frame, reset_frame + 40);
-    board.tolerate(reset_frame - 60, reset_frame + 2);
-    wait_beat(0, reset_frame, 8);
-    set_reset(DOMAIN_CORE, 1'b0);
-    commands.push_back(read_command(REG_ID));
-    frame = command_frame(commands, 0);
-    foreach (commands[i]) forbidden_tag[commands[i].tag] = 1;
-    frame.index = reset_frame + 2;
-    stream[0].place(frame);
-    wait_beat(0, reset_frame + 2, 0);
-    set_reset(DOMAIN_CORE, 1'b1);
-    if (mrg_valid !== 1'b1 || mrg_data !== held) error("the record waiting at the merger did not survive the core reset");
-    wait_frames(4);
-    ready_mode = READY_RANDOM;
-    wait_frames(4);
-    foreach (commands[i]) forbidden_tag.delete(commands[i].tag);
-    commands.delete();
-    bring_up_core(next_bin);
-    scene.add_tracks(next_bin, next_bin + 60, 2.0, 0.8, 1.5);
+    function ctf_frame command_frame(ctf_command commands [$], bit register_tags);
+      ctf_frame frame = new(FRAME_CONFIG);
+      frame.beat[0] = CONFIG_KEY;
+      for (int k = 1; k < BEATS - 1; k++) begin
+        if (k - 1 < commands.size()) begin
+          ctf_command command = commands[k - 1];
+          command.tag = next_tag;
+          next_tag = (next_tag + 1) & 255;
+          frame.beat[k] = command_beat(command.op, command.tag, command.address, command.data);
+          if (register_tags && (command.op == OP_READ || command.op == OP_WRITE)) begin
+            predict(command);
+            pending[command.tag] = command;
+          end
+        end else begin
+          frame.beat[k] = command_beat(OP_NONE, 0, 0, 0);
+        end
+      end
+      frame.beat[BEATS - 1] = frame_check(frame.beat);
+      return frame;
+    endfunction
 
-    // Merger alone, with records waiting in the buffer and mrg_ready in the first cycle after the release
-    wait_beat(0, next_bin + 30, 0);
-    note("reset of the merger domain");
-    ready_mode = READY_LOW;
-    wait_frames(6);
-    board.tolerate(now_bin() - 60, now_bin() + 2);
-    @(negedge clk_mrg);
-    set_reset(DOMAIN_MRG, 1'b0);
-    #1.0;
-    if (mrg_valid !== 1'b0) error("mrg_valid did not fall at the merger reset");
-    #249.0;
-    @(negedge clk_mrg);
-    #1.0;
-    set_reset(DOMAIN_MRG, 1'b1);
-    ready_mode = READY_ALWAYS;
-    mrg_ready = 1'b1;
-    repeat (2) begin
-      @(posedge clk_mrg);
-      if (mrg_valid !== 1'b0) error("mrg_valid rose within two cycles of the merger reset release");
-    end
-    ready_mode = READY_RANDOM;
-    finish_run();
-  endtask
+    // Sends one frame of commands in place of a group-0 data frame and returns its index
+    function int place_frame(ctf_frame frame, int lead);
+      frame.index = link_frame[0] + lead;
+      stream[0].place(frame);
+      return frame.index;
+    endfunction
 
-  task automatic run_reset_min();
-    int first_bin;
-    int next_bin;
-    int frame_index;
-    bring_up(PEDESTALS_SPARSE, 200.0, first_bin);
-    scene.add_tracks(first_bin, first_bin + 240, 2.0, 0.8, 1.5);
-    ready_mode = READY_RANDOM;
-    ready_percent = 85;
-    exact_counts = 0;
-    wait_beat(0, first_bin + 12, 0);
+    task wait_commands(ctf_command commands [$], int index, int limit_frames);
+      bit all_done;
+      do begin
+        @(posedge clk_core);
+        all_done = 1;
+        foreach (commands[i]) if (commands[i].op inside {OP_READ, OP_WRITE} && !commands[i].done) all_done = 0;
+      end while (!all_done && driven_frame[0] < index + limit_frames);
+      foreach (commands[i]) begin
+        ctf_command command = commands[i];
+        if (!(command.op inside {OP_READ, OP_WRITE})) continue;
+        if (!command.done) begin
+          error($sformatf("no read-back for tag %0d address %h", command.tag, command.address));
+          pending.delete(command.tag);
+          continue;
+        end
+        if (command.expect_error != -1 && command.error != command.expect_error) begin
+          error($sformatf("address %h: error flag %0d, expected %0d", command.address, command.error, command.expect_error));
+        end else if (command.check_data && command.result != command.expect_data) begin
+          error($sformatf("address %h: data %h, expected %h", command.address, command.result, command.expect_data));
+        end
+      end
+    endtask
 
-    // Link 0 at each cycle of a frame's words
-    for (int step = 0; step < 10; step++) begin
-      ctf_ingest_state cleared = new();
-      frame_index = link_frame[0] + 1;
-      wait_beat(0, frame_index, step);
-      #(step * 0.61);
-      set_reset(DOMAIN_FE0, 1'b0);
-      #200.0;
+    task run_commands(ctf_command commands [$]);
+      ctf_command part [$];
+      foreach (commands[i]) begin
+        part.push_back(commands[i]);
+        if (part.size() == COMMANDS_PER_FRAME || i == commands.size() - 1) begin
+          ctf_frame frame;
+          int index;
+          frame = command_frame(part, 1);
+          index = place_frame(frame, 2);
+          wait_beat(0, index + 1, 0);
+          wait_commands(part, index, 80);
+          part.delete();
+        end
+      end
+    endtask
+
+    task read_registers(int addresses [$], ref int values [int]);
+      ctf_command commands [$];
+      foreach (addresses[i]) commands.push_back(read_command(addresses[i]));
+      run_commands(commands);
+      foreach (commands[i]) values[commands[i].address] = commands[i].done && !commands[i].error ? int'(commands[i].result) : -1;
+    endtask
+
+    // Bring-up: resets, binding phase, settings and pedestals
+    task start_clocks();
+      clk_core = 1'b0;
+      clk_mrg = 1'b0;
+      clk_scan = 1'b0;
+      link_source[0] = 1'b0;
+      link_source[1] = 1'b0;
+      clocks_started = 1;
+      fork
+        core_clock();
+        link_clock(0);
+        link_clock(1);
+        merger_clock();
+        scan_clock();
+      join_none
+    endtask
+
+    task release_all(real length_ns);
+      for (int d = 0; d < 4; d++) set_reset(d, 1'b0);
+      #(length_ns);
+      set_reset(DOMAIN_MRG, 1'b1);
+      #0.7;
+      set_reset(DOMAIN_CORE, 1'b1);
+      #1.9;
       set_reset(DOMAIN_FE0, 1'b1);
-      stream[0].set_belief(cleared);
-      group_state[0].clear();
-      add_outage($sformatf("reset %0d of link 0", step), 1, 0, frame_index - 1, frame_index, frame_index + 2, frame_index + 3);
-      wait_frames(4);
-    end
-    expected_framing[0] = 0;
-    expected_bad_check = 0;
+      #2.3;
+      set_reset(DOMAIN_FE1, 1'b1);
+      #100.0;
+      for (int d = 0; d < 4; d++) x_armed[d] = 1;
+    endtask
 
-    // Link 1 at each cycle of a request-channel access
-    for (int step = 0; step < 6; step++) begin
+    function ctf_ingest_state pedestal_plan(int mode, int group);
+      ctf_ingest_state state = new();
+      if (mode == PEDESTALS_FULL) begin
+        foreach (state.pedestal[i]) state.pedestal[i] = random.between(20, 90);
+        state.threshold = 8;
+      end else if (mode == PEDESTALS_SPARSE) begin
+        for (int i = 0; i < 10; i++) state.pedestal[random.below(DEAD_INDEX)] = random.between(3, 12);
+        state.threshold = 5;
+      end
+      state.pedestal[DEAD_INDEX] = 55 + group;
+      return state;
+    endfunction
+
+    function void settings_commands(ref ctf_command commands [$]);
+      commands.push_back(write_command(REG_PEAK_THRESHOLD, settings.peak_threshold));
+      commands.push_back(write_command(REG_PAD_WINDOW, ((settings.pad_hi & 31) << 8) | (settings.pad_lo & 31)));
+      commands.push_back(write_command(REG_TIME_WINDOW, ((settings.dt_hi & 7) << 8) | (settings.dt_lo & 7)));
+      commands.push_back(write_command(REG_MIN_LENGTH, settings.min_length));
+    endfunction
+
+    function void core_defaults();
+      core_value.delete();
+      core_value[REG_PEAK_THRESHOLD] = 20;
+      core_value[REG_PAD_WINDOW] = 32'h021E;
+      core_value[REG_TIME_WINDOW] = 32'h0107;
+      core_value[REG_MIN_LENGTH] = 3;
+      core_value[REG_OFFSET0] = 10;
+      core_value[REG_OFFSET1] = 10;
+    endfunction
+
+    // Reads the marker phases, centres both groups in their windows and finds which group-1 frame meets which group-0 frame
+    task align_groups();
+      ctf_command commands [$];
+      int phase [GROUPS];
+      int offset [GROUPS];
+      int difference;
+      int shift;
+      commands.push_back(read_command(REG_ID));
+      commands.push_back(read_command(REG_BIN));
+      commands.push_back(read_command(REG_PHASE0));
+      commands.push_back(read_command(REG_PHASE1));
+      settings_commands(commands);
+      run_commands(commands);
+      phase[0] = int'(commands[2].result);
+      phase[1] = int'(commands[3].result);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (phase[g] < 0 || phase[g] >= PHASES) error($sformatf("marker phase of group %0d reads %0d", g, phase[g]));
+        offset[g] = (10 - phase[g] + PHASES) % PHASES;
+        phase_seen[g] = phase[g];
+      end
+
+      // A group's bin is floor((marker cycle + 9) / 20) once its offset is set, so compare the two markers' cycles
+      difference = (phase[1] - phase[0] + 2 * PHASES) % PHASES;
+      if (difference >= PHASES / 2) difference -= PHASES;
+      shift = ((phase[0] + difference + 9 + PHASES) / PHASES) - ((phase[0] + 9 + PHASES) / PHASES);
+      stream[1].shift = stream[1].shift + shift - current_shift;
+      current_shift = shift;
+      note($sformatf("marker phases %0d and %0d, offsets %0d and %0d, group 1 frames shifted by %0d",
+                     phase[0], phase[1], offset[0], offset[1], shift));
+      commands.delete();
+      commands.push_back(write_command(REG_OFFSET0, offset[0]));
+      commands.push_back(write_command(REG_OFFSET1, offset[1]));
+      run_commands(commands);
+    endtask
+
+    task check_phases();
+      ctf_command commands [$];
+      commands.push_back(read_command(REG_PHASE0));
+      commands.push_back(read_command(REG_PHASE1));
+      commands.push_back(read_command(REG_OFFSET0));
+      commands.push_back(read_command(REG_OFFSET1));
+      run_commands(commands);
+      for (int g = 0; g < GROUPS; g++) begin
+        int moved;
+        moved = (int'(commands[g].result) - phase_seen[g] + PHASES) % PHASES;
+        if (moved > 1 && moved < PHASES - 1) begin
+          error($sformatf("marker phase of group %0d moved from %0d to %0d", g, phase_seen[g], commands[g].result));
+        end
+      end
+    endtask
+
+    task program_pedestals(int mode);
+      ctf_command commands [$];
+      for (int g = 0; g < GROUPS; g++) begin
+        ctf_ingest_state plan;
+        plan = pedestal_plan(mode, g);
+        commands.push_back(write_command(REG_GROUP_BASE + 16'h100 * g + GREG_THRESHOLD, plan.threshold));
+        foreach (plan.pedestal[i]) begin
+          if (plan.pedestal[i] != 0) commands.push_back(write_command(REG_GROUP_BASE + 16'h100 * g + i, plan.pedestal[i]));
+        end
+        stream[g].set_belief(plan);
+        stream[g].noise_limit = mode == PEDESTALS_FULL ? 7 : mode == PEDESTALS_SPARSE ? 4 : 0;
+      end
+      run_commands(commands);
+    endtask
+
+    // Returns the first model bin that may carry tracks
+    task bring_up(int pedestal_mode, real reset_ns, output int first_bin);
+      release_all(reset_ns);
+      wait_frames(4);
+      align_groups();
+      program_pedestals(pedestal_mode);
+      check_phases();
+      first_bin = now_bin() + 3;
+      board.begin_segment(first_bin - 2, settings);
+    endtask
+
+    // After a core reset: defaults back, bin counter and phase restarted
+    task bring_up_core(output int first_bin);
+      ctf_command commands [$];
+      int values [int];
+      core_defaults();
+      wait_frames(3);
+      commands.push_back(read_command(REG_PEAK_THRESHOLD));
+      commands.push_back(read_command(REG_PAD_WINDOW));
+      commands.push_back(read_command(REG_TIME_WINDOW));
+      commands.push_back(read_command(REG_MIN_LENGTH));
+      commands.push_back(read_command(REG_OFFSET0));
+      commands.push_back(read_command(REG_OFFSET1));
+      commands.push_back(read_command(REG_RESTARTS));
+      commands.push_back(read_command(REG_CONFIG_BUSY));
+      commands.push_back(read_command(REG_OVERFLOW));
+      commands.push_back(read_command(REG_SKIPPED));
+      commands.push_back(read_command(REG_TRACKLETS + 6));
+      commands.push_back(read_command(REG_BIN));
+      run_commands(commands);
+      for (int i = 6; i <= 10; i++) begin
+        if (commands[i].result != 0) error($sformatf("register %h reads %0d after a core reset", commands[i].address, commands[i].result));
+      end
+      if (commands[11].result > 40) error($sformatf("bin counter reads %0d soon after a core reset", commands[11].result));
+      align_groups();
+      check_phases();
+      first_bin = now_bin() + 3;
+      board.begin_segment(first_bin - 2, settings);
+      expected_restarts = 0;
+    endtask
+
+    // Final reads, comparison and verdict
+    task read_counters();
+      int addresses [$];
+      for (int a = REG_EMPTY0; a <= REG_CONFIG_BUSY; a++) addresses.push_back(a);
+      for (int r = 0; r < ROWS; r++) addresses.push_back(REG_OVERFLOW + r);
+      for (int k = 0; k < STAGES; k++) begin
+        addresses.push_back(REG_SKIPPED + k);
+        addresses.push_back(REG_STAGE_BINS + k);
+        addresses.push_back(REG_STAGE_BUSY + k);
+        addresses.push_back(REG_TRACKLETS + k);
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_blocked[g]) continue;
+        addresses.push_back(REG_GROUP_BASE + 16'h100 * g + GREG_DROPPED);
+        addresses.push_back(REG_GROUP_BASE + 16'h100 * g + GREG_FRAMING);
+      end
+      if (!group_blocked[0]) addresses.push_back(REG_GROUP_BASE + GREG_BAD_CONFIG);
+      read_registers(addresses, counter);
+    endtask
+
+    task drain_tail();
+      int target;
+      target = scene.last_live + 40;
+      if (target > now_bin()) wait_beat(0, target, 0);
+      while ($realtime - last_tracklet_ns < 30 * 20 * core_period) wait_frames(5);
+    endtask
+
+    task finish_run();
+      int last_bin;
+      int failures;
+      drain_tail();
+      last_bin = now_bin() - 4;
+      read_counters();
+      wait_frames(4);
+      if (pending.size() != 0) error($sformatf("%0d commands still wait for a read-back", pending.size()));
+      failures = board.resolve(last_bin);
+      if ($test$plusargs("dump")) dump_model();
+      foreach (board.outage[i]) begin
+        ctf_outage entry = board.outage[i];
+        note($sformatf("%s: first bin without a frame %0d, first bin with one %0d", entry.name,
+                       entry.first_absent[entry.absent_choice], entry.first_present[entry.present_choice]));
+      end
+      foreach (board.segment[s]) begin
+        note($sformatf("segment from model bin %0d to %0d: core bin = model bin + %0d (mod 256), %0d tracklets agree on it",
+                       board.segment[s].first_bin, board.segment[s].last_bin, board.segment[s].delta, board.segment[s].votes));
+      end
+      note($sformatf("tracklets: %0d matched, %0d missing, %0d unexpected, %0d in excluded bins",
+                     board.matched, board.missing, board.unexpected, board.excluded));
+      for (int k = 0; k < STAGES; k++) if (board.lost[k] > 0) note($sformatf("stage %0d: %0d tracklets lost to a reset", k, board.lost[k]));
+      if (failures > 0) error($sformatf("%0d tracklets differ from the model", failures));
+      if (board.matched == 0) error("no tracklet matched the model");
+      check_counters();
+      note($sformatf("pass-through: %0d valid words in, %0d out, %0d words compared", pass_count_in, pass_count_out, pass_driven - 2));
+      if (pass_count_out < pass_count_in - 2 || pass_count_out > pass_count_in) error("pass-through word count differs");
+    endtask
+
+    task dump_model();
+      for (int k = 0; k < STAGES; k++) $display("stage %0d: model %0d, received %0d", k, board.model_tracklets(k), board.received(k));
+      for (int k = 0; k < STAGES; k++) begin
+        foreach (board.tracklet[k].word[i]) if (i < 3) $display("DUT stage %0d: %s", k, record_text(board.tracklet[k].word[i]));
+      end
+      foreach (board.segment[s]) begin
+        ctf_finder finder = board.segment[s].finder;
+        for (int t = 0; t < finder.bin_count && t < 60; t++) begin
+          string line;
+          line = $sformatf("bin %0d:", board.segment[s].first_bin + t);
+          for (int r = 0; r < ROWS; r++) begin
+            line = {line, $sformatf(" |r%0d", r)};
+            foreach (finder.clusters[r].bin[t].item[i]) line = {line, $sformatf(" %0d", finder.clusters[r].bin[t].item[i].pad)};
+          end
+          $display("%s", line);
+        end
+      end
+    endtask
+
+    task check_counters();
+      for (int k = 0; k < STAGES; k++) begin
+        if (!skips_allowed && counter[REG_SKIPPED + k] != 0) error($sformatf("stage %0d skipped %0d bins", k, counter[REG_SKIPPED + k]));
+        if (exact_counts && counter[REG_TRACKLETS + k] != board.received(k)) begin
+          error($sformatf("stage %0d counts %0d tracklets sent, the merger took %0d", k, counter[REG_TRACKLETS + k], board.received(k)));
+        end
+        if (counter[REG_STAGE_BINS + k] <= 0) error($sformatf("stage %0d counts no seed bins done", k));
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        if (exact_counts && counter[REG_OVERFLOW + r] != board.model_overflow(r)) begin
+          error($sformatf("row %0d counts %0d clusters lost to overflow, the model %0d", r, counter[REG_OVERFLOW + r], board.model_overflow(r)));
+        end
+      end
+      if (counter[REG_RESTARTS] != expected_restarts) error($sformatf("core restarts read %0d, expected %0d", counter[REG_RESTARTS], expected_restarts));
+      if (board.status.size() != expected_restarts && exact_counts) begin
+        error($sformatf("%0d status records, expected %0d", board.status.size(), expected_restarts));
+      end
+      if (counter[REG_CONFIG_BUSY] != expected_busy_drop) error($sformatf("busy drops read %0d, expected %0d", counter[REG_CONFIG_BUSY], expected_busy_drop));
+      for (int g = 0; g < GROUPS; g++) begin
+        int base;
+        if (group_blocked[g]) continue;
+        base = REG_GROUP_BASE + 16'h100 * g;
+        if (counter[base + GREG_FRAMING] != expected_framing[g]) begin
+          error($sformatf("group %0d framing errors read %0d, expected %0d", g, counter[base + GREG_FRAMING], expected_framing[g]));
+        end
+        if (counter[base + GREG_DROPPED] < dropped_minimum[g] || (dropped_minimum[g] == 0 && counter[base + GREG_DROPPED] != 0)) begin
+          error($sformatf("group %0d dropped frames read %0d, expected %0s%0d", g, counter[base + GREG_DROPPED],
+                          dropped_minimum[g] == 0 ? "" : "at least ", dropped_minimum[g]));
+        end
+      end
+      if (!group_blocked[0] && counter[REG_GROUP_BASE + GREG_BAD_CONFIG] != expected_bad_check) begin
+        error($sformatf("failed checks read %0d, expected %0d", counter[REG_GROUP_BASE + GREG_BAD_CONFIG], expected_bad_check));
+      end
+    endtask
+
+    // The figure comes from the counters' growth while tracks were in flight
+    task print_throughput(int first_bin, int last_bin, ref int load_start [int], ref int load_end [int]);
+      int stage;
+      int bin_total;
+      int total;
+      real worst;
+      bin_total = last_bin - first_bin + 1;
+      total = 0;
+      for (int k = 0; k < STAGES; k++) total += board.received(k);
+      note($sformatf("throughput: %0d clusters and %0d tracklets in %0d bins, %0.2f clusters per row and bin, %0.2f tracklets per bin",
+                     board.model_clusters(), total, bin_total, real'(board.model_clusters()) / (ROWS * bin_total), real'(total) / bin_total));
+      worst = 0.0;
+      stage = 0;
+      for (int k = 0; k < STAGES; k++) begin
+        int bins_done;
+        int busy;
+        real cycles;
+        bins_done = load_end[REG_STAGE_BINS + k] - load_start[REG_STAGE_BINS + k];
+        busy = load_end[REG_STAGE_BUSY + k] - load_start[REG_STAGE_BUSY + k];
+        cycles = bins_done > 0 ? real'(busy) / bins_done : 0.0;
+        note($sformatf("stage %0d: %0d seed bins in %0d busy cycles under load, %0.2f cycles per bin", k, bins_done, busy, cycles));
+        if (bins_done <= 0) error($sformatf("stage %0d finished no bin under load", k));
+        if (cycles > worst) begin
+          worst = cycles;
+          stage = k;
+        end
+      end
+      note($sformatf("busiest stage %0d takes %0.2f of the 20 core cycles of a bin, so it keeps up with bins at %0.2f MHz (5.01 MHz needed)",
+                     stage, worst, 1000.0 / (worst * core_period)));
+      $display("FIGURE bin_cycles %0.2f", worst);
+      if (worst >= 16.0) error($sformatf("busiest stage takes %0.2f cycles per bin, limit 16", worst));
+    endtask
+
+    // Outages named in model bins
+    function void add_outage(string name, bit group0, bit group1, int absent_early, int absent_late,
+                                       int present_early, int present_late);
+      ctf_outage entry = new(name, group0, group1, absent_early, absent_late, present_early, present_late);
+      board.add_outage(entry);
+    endfunction
+
+    // A link stops at its next frame end and resumes at the first or second marker after the request falls
+    task link_stop(int group, int hold_frames);
+      int domain;
+      int stop_frame;
+      int resume_frame;
+      domain = group == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
+      stop_frame = link_frame[group] + 1;
+      wait_beat(group, stop_frame, 8);
+      set_stop(domain, 1'b1);
+      wait_ack(domain, 1'b1, 40 * link_period);
+      group_blocked[group] = 1;
+      resume_frame = stop_frame + hold_frames;
+      wait_beat(group, resume_frame, 6);
+      set_stop(domain, 1'b0);
+      wait_ack(domain, 1'b0, 10 * link_period);
+      group_blocked[group] = 0;
+      add_outage($sformatf("stop of link %0d", group), group == 0, group == 1, bin_of(group, stop_frame + 1), bin_of(group, stop_frame + 1),
+                 bin_of(group, resume_frame + 1), bin_of(group, resume_frame + 2));
+    endtask
+
+    // The core stops at a bin boundary after the frame in progress, and takes the first frame that starts after its restart
+    task core_stop(int hold_frames, real hold_ns, output int stop_frame, output int resume_frame);
+      real acknowledged_ns;
+      stop_frame = link_frame[0] + 1;
+      wait_beat(0, stop_frame, 8);
+      set_stop(DOMAIN_CORE, 1'b1);
+      wait_ack(DOMAIN_CORE, 1'b1, 80 * core_period);
+      acknowledged_ns = $realtime;
+      if (hold_ns > 0.0) begin
+        #(acknowledged_ns + hold_ns - $realtime);
+        resume_frame = driven_frame[0];
+      end else begin
+        resume_frame = stop_frame + hold_frames;
+        wait_beat(0, resume_frame, 6);
+      end
+      set_stop(DOMAIN_CORE, 1'b0);
+      wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
+      expected_restarts++;
+      board.begin_segment(stop_frame + 3, settings);
+    endtask
+
+    function void add_core_outage(string name, int stop_frame, int resume_frame, bit strict);
+      add_outage(name, 1, 1, stop_frame + 1, stop_frame + 2, resume_frame + 1, strict ? resume_frame + 1 : resume_frame + 2);
+    endfunction
+
+    // Checks the restart records against the gap the interface gives
+    task check_status();
+      foreach (board.status[i]) begin
+        logic [63:0] record;
+        record = board.status[i];
+        if (record[61:56] != STATUS_RESTART) error($sformatf("status code %0d", record[61:56]));
+        if (int'(record[47:40]) != settings.restart_gap()) error($sformatf("status record skips %0d bins, expected %0d", record[47:40], settings.restart_gap()));
+        if (record[39:0] != 40'd0) error("status record bits 39:0 not zero");
+      end
+    endtask
+
+    // Runs
+    // Busy cycles and bins done of every stage, read during traffic
+    task read_stage_load(ref int values [int]);
+      int addresses [$];
+      for (int k = 0; k < STAGES; k++) begin
+        addresses.push_back(REG_STAGE_BINS + k);
+        addresses.push_back(REG_STAGE_BUSY + k);
+      end
+      read_registers(addresses, values);
+    endtask
+
+    task run_workload(bit wide);
+      int first_bin;
+      int last_bin;
+      int load_start [int];
+      int load_end [int];
+      if (wide) begin
+        settings.dt_lo = -2;
+        settings.dt_hi = 2;
+      end
+      bring_up(wide ? PEDESTALS_SPARSE : PEDESTALS_FULL, 300.0, first_bin);
+      read_stage_load(load_start);
+      first_bin = now_bin() + 3;
+      last_bin = first_bin + (wide ? 120 : 150);
+      scene.add_tracks(first_bin, last_bin, 2.8, wide ? 1.8 : 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      wait_beat(0, last_bin + 8, 0);
+      read_stage_load(load_end);
+      finish_run();
+      print_throughput(first_bin, last_bin, load_start, load_end);
+    endtask
+
+    task run_stop_restart();
+      int first_bin;
+      int stop_frame;
+      int resume_frame;
+      int merger_frame;
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      scene.add_tracks(first_bin, first_bin + 300, 2.0, 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 95;
+      wait_beat(0, first_bin + 25, 0);
+      note("stopping link 0");
+      link_stop(0, 12);
+      wait_frames(25);
+      note("stopping link 1");
+      link_stop(1, 12);
+      wait_frames(25);
+      note("stopping the core");
+      core_stop(15, 0.0, stop_frame, resume_frame);
+      add_core_outage("stop of the core", stop_frame, resume_frame, 0);
+      dropped_minimum[0] = 10;
+      dropped_minimum[1] = 10;
+      wait_frames(25);
+      note("stopping the merger domain");
+      merger_frame = now_bin();
+      set_stop(DOMAIN_MRG, 1'b1);
+      wait_ack(DOMAIN_MRG, 1'b1, 40 * merger_period);
+      wait_frames(60);
+      set_stop(DOMAIN_MRG, 1'b0);
+      wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
+      finish_run();
+      check_status();
+      note($sformatf("stop and restart took %0.0f core cycles", $realtime / core_period));
+    endtask
+
+    // Resets a link between two of its markers, releasing it just before the next marker
+    task link_reset_at_marker(int group, output int reset_frame);
+      int domain;
+      ctf_ingest_state cleared;
+      domain = group == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
+      reset_frame = link_frame[group] + 1;
+      wait_beat(group, reset_frame, 8);
+      set_reset(domain, 1'b0);
+      wait_beat(group, reset_frame + 2, 0);
+      set_reset(domain, 1'b1);
+      cleared = new();
+      stream[group].set_belief(cleared);
+      group_state[group].clear();
+      add_outage($sformatf("reset of link %0d", group), group == 0, group == 1, bin_of(group, reset_frame), bin_of(group, reset_frame),
+                 bin_of(group, reset_frame + 3), bin_of(group, reset_frame + 3));
+    endtask
+
+    task check_group_cleared(int group);
+      ctf_command commands [$];
+      int base;
+      base = REG_GROUP_BASE + 16'h100 * group;
+      commands.push_back(read_command(base + GREG_THRESHOLD));
+      commands.push_back(read_command(base + DEAD_INDEX));
+      for (int offset = GREG_DROPPED; offset <= GREG_BAD_CONFIG; offset++) begin
+        ctf_command command = read_command(base + offset);
+        command.expect_value(0, 0);
+        if (offset == GREG_BAD_CONFIG && group == 1) command.expect_value(0, 0);
+        commands.push_back(command);
+      end
+      run_commands(commands);
+      expected_framing[group] = 0;
+      if (group == 0) expected_bad_check = 0;
+    endtask
+
+    task run_reset_alone();
+      int first_bin;
+      int reset_frame;
+      int next_bin;
       ctf_command commands [$];
       ctf_frame frame;
-      ctf_ingest_state cleared = new();
       int index;
-      for (int i = 0; i < 4; i++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD - i));
+      logic [63:0] held;
+      int late_frame;
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      scene.add_tracks(first_bin, first_bin + 220, 2.0, 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      exact_counts = 0;
+
+      // Link 0 alone, with a marker in the first cycle after the release
+      wait_beat(0, first_bin + 20, 0);
+      note("reset of link 0");
+      link_reset_at_marker(0, reset_frame);
+      wait_frames(3);
+      check_group_cleared(0);
+
+      // Link 1 alone, while the core reads its registers
+      wait_frames(10);
+      note("reset of link 1 during register reads");
+      for (int i = 0; i < COMMANDS_PER_FRAME; i++) begin
+        ctf_command command = read_command(REG_GROUP_BASE + 16'h100 + (i < 13 ? i * 9 : GREG_THRESHOLD));
+        commands.push_back(command);
+      end
       frame = command_frame(commands, 1);
       foreach (commands[i]) begin
         commands[i].expect_error = -1;
         commands[i].check_data = 0;
       end
       index = place_frame(frame, 2);
-      wait_beat(0, index + 1, 0);
-      #(step * core_period * 1.5 + 6.0);
-      frame_index = link_frame[1];
+      wait_beat(0, index + 1, 2);
+      #(4 * core_period * 10);
+      late_frame = link_frame[1];
       set_reset(DOMAIN_FE1, 1'b0);
-      #200.0;
+      #250.0;
       set_reset(DOMAIN_FE1, 1'b1);
-      stream[1].set_belief(cleared);
-      group_state[1].clear();
-      add_outage($sformatf("reset %0d of link 1", step), 0, 1, bin_of(1, frame_index - 1), bin_of(1, frame_index),
-                 bin_of(1, frame_index + 2), bin_of(1, frame_index + 3));
+      begin
+        ctf_ingest_state cleared = new();
+        stream[1].set_belief(cleared);
+      end
+      add_outage("reset of link 1", 0, 1, bin_of(1, late_frame - 1), bin_of(1, late_frame),
+                 bin_of(1, late_frame + 2), bin_of(1, late_frame + 3));
       wait_commands(commands, index, 80);
-      foreach (commands[i]) if (!commands[i].error && commands[i].result != 0) error($sformatf("read of %h gave %0d", commands[i].address, commands[i].result));
-      wait_frames(3);
-    end
-    expected_framing[1] = 0;
+      begin
+        int stage;
+        int error_count;
+        stage = 0;
+        error_count = 0;
+        foreach (commands[i]) begin
+          int offset;
+          int old_value;
+          offset = commands[i].address & 16'hFF;
+          old_value = offset == GREG_THRESHOLD ? group_state[1].threshold : group_state[1].pedestal[offset];
+          if (commands[i].error) begin
+            error_count++;
+            if (stage == 2) error($sformatf("read of %h failed after a read that had passed the reset", commands[i].address));
+            stage = 1;
+          end else if (stage == 0 && commands[i].result == old_value) begin
+            stage = 0;
+          end else if (commands[i].result == 0) begin
+            stage = 2;
+          end else begin
+            error($sformatf("read of %h gave %0d around the reset of link 1", commands[i].address, commands[i].result));
+          end
+        end
+        note($sformatf("%0d of %0d reads of link 1 ended with the error flag around its reset", error_count, commands.size()));
+        if (error_count == 0) error("no read of link 1 met its reset");
+      end
+      group_state[1].clear();
+      check_group_cleared(1);
+      commands.delete();
 
-    // Merger at each cycle of a record's way out
-    for (int step = 0; step < 6; step++) begin
+      // Core alone, with a record waiting at the merger and a configuration frame right after the release
+      wait_frames(12);
+      note("reset of the core");
+      ready_mode = READY_LOW;
+      wait (mrg_valid === 1'b1);
+      #1.0;
+      held = mrg_data;
+      reset_frame = link_frame[0] + 1;
+      scene.set_quiet_all(reset_frame, reset_frame + 40);
+      board.tolerate(reset_frame - 60, reset_frame + 2);
+      wait_beat(0, reset_frame, 8);
+      set_reset(DOMAIN_CORE, 1'b0);
+      commands.push_back(read_command(REG_ID));
+      frame = command_frame(commands, 0);
+      foreach (commands[i]) forbidden_tag[commands[i].tag] = 1;
+      frame.index = reset_frame + 2;
+      stream[0].place(frame);
+      wait_beat(0, reset_frame + 2, 0);
+      set_reset(DOMAIN_CORE, 1'b1);
+      if (mrg_valid !== 1'b1 || mrg_data !== held) error("the record waiting at the merger did not survive the core reset");
+      wait_frames(4);
+      ready_mode = READY_RANDOM;
+      wait_frames(4);
+      foreach (commands[i]) forbidden_tag.delete(commands[i].tag);
+      commands.delete();
+      bring_up_core(next_bin);
+      scene.add_tracks(next_bin, next_bin + 60, 2.0, 0.8, 1.5);
+
+      // Merger alone, with records waiting in the buffer and mrg_ready in the first cycle after the release
+      wait_beat(0, next_bin + 30, 0);
+      note("reset of the merger domain");
+      ready_mode = READY_LOW;
+      wait_frames(6);
       board.tolerate(now_bin() - 60, now_bin() + 2);
       @(negedge clk_mrg);
-      #(step * 2.07);
       set_reset(DOMAIN_MRG, 1'b0);
-      #200.0;
+      #1.0;
+      if (mrg_valid !== 1'b0) error("mrg_valid did not fall at the merger reset");
+      #249.0;
+      @(negedge clk_mrg);
+      #1.0;
       set_reset(DOMAIN_MRG, 1'b1);
-      wait_frames(3);
-    end
-
-    // Core alone, then all four together
-    note("reset of the core");
-    scene.set_quiet_all(now_bin() + 1, now_bin() + 40);
-    board.tolerate(now_bin() - 60, now_bin() + 2);
-    @(negedge clk_core);
-    set_reset(DOMAIN_CORE, 1'b0);
-    #200.0;
-    set_reset(DOMAIN_CORE, 1'b1);
-    bring_up_core(next_bin);
-    wait_frames(3);
-    note("all resets together");
-    scene.set_quiet_all(now_bin() + 1, now_bin() + 40);
-    board.tolerate(now_bin() - 60, now_bin() + 2);
-    for (int g = 0; g < GROUPS; g++) begin
-      ctf_ingest_state cleared = new();
-      stream[g].set_belief(cleared);
-      group_state[g].clear();
-    end
-    release_all(200.0);
-    expected_framing[0] = 0;
-    expected_framing[1] = 0;
-    bring_up_core(next_bin);
-    scene.add_tracks(next_bin, next_bin + 40, 2.0, 0.8, 1.5);
-    finish_run();
-  endtask
-
-  // Checks that a stop request met by a reset is acknowledged after the release with the gate still closed
-  task automatic reset_while_stopped(int domain, bit stop_first);
-    if (stop_first) begin
-      set_stop(domain, 1'b1);
-      wait_ack(domain, 1'b1, 80 * link_period);
-    end
-    set_reset(domain, 1'b0);
-    if (!stop_first) begin
-      #60.0;
-      set_stop(domain, 1'b1);
-    end
-    #10.0;
-    if (acknowledge(domain) !== 1'b0) begin
-      error($sformatf("stop_ack_%s stayed high in reset", domain_name(domain)));
-    end
-    #240.0;
-    set_reset(domain, 1'b1);
-    wait_ack(domain, 1'b1, 20 * link_period);
-  endtask
-
-  task automatic run_reset_stopped();
-    int first_bin;
-    int next_bin;
-    int frame_index;
-    int resume_frame;
-    bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-    scene.add_tracks(first_bin, first_bin + 200, 2.0, 0.8, 1.5);
-    ready_mode = READY_RANDOM;
-    ready_percent = 90;
-    exact_counts = 0;
-
-    // Each link: reset while stopped, then a stop request during a reset while running
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int pass = 0; pass < 2; pass++) begin
-        ctf_ingest_state cleared = new();
-        int domain;
-        domain = g == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
-        wait_frames(12);
-        note($sformatf("reset of link %0d %s", g, pass == 0 ? "while stopped" : "with a stop request during it"));
-        frame_index = link_frame[g] + 1;
-        wait_beat(g, frame_index, 8);
-        reset_while_stopped(domain, pass == 0);
-        group_blocked[g] = 1;
-        stream[g].set_belief(cleared);
-        group_state[g].clear();
-        hold_ack(domain, 1'b1, 5 * 20 * core_period);
-        resume_frame = link_frame[g] + 1;
-        wait_beat(g, resume_frame, 6);
-        set_stop(domain, 1'b0);
-        wait_ack(domain, 1'b0, 10 * link_period);
-        group_blocked[g] = 0;
-        add_outage($sformatf("link %0d reset %0d", g, pass), g == 0, g == 1, bin_of(g, frame_index), bin_of(g, frame_index + 1 - pass),
-                   bin_of(g, resume_frame + 1), bin_of(g, resume_frame + 2));
+      ready_mode = READY_ALWAYS;
+      mrg_ready <= 1'b1;
+      repeat (2) begin
+        @(posedge clk_mrg);
+        if (mrg_valid !== 1'b0) error("mrg_valid rose within two cycles of the merger reset release");
       end
-      expected_framing[g] = 0;
-    end
-    expected_bad_check = 0;
+      ready_mode = READY_RANDOM;
+      finish_run();
+    endtask
 
-    // Core: reset while stopped, then with a stop request during the reset; neither is a restart
-    for (int pass = 0; pass < 2; pass++) begin
-      wait_frames(10);
-      note($sformatf("reset of the core %s", pass == 0 ? "while stopped" : "with a stop request during it"));
+    task run_reset_min();
+      int first_bin;
+      int next_bin;
+      int frame_index;
+      bring_up(PEDESTALS_SPARSE, 200.0, first_bin);
+      scene.add_tracks(first_bin, first_bin + 240, 2.0, 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 85;
+      exact_counts = 0;
+      wait_beat(0, first_bin + 12, 0);
+
+      // Link 0 at each cycle of a frame's words
+      for (int step = 0; step < 10; step++) begin
+        ctf_ingest_state cleared = new();
+        frame_index = link_frame[0] + 1;
+        wait_beat(0, frame_index, step);
+        #(step * 0.61);
+        set_reset(DOMAIN_FE0, 1'b0);
+        #200.0;
+        set_reset(DOMAIN_FE0, 1'b1);
+        stream[0].set_belief(cleared);
+        group_state[0].clear();
+        add_outage($sformatf("reset %0d of link 0", step), 1, 0, frame_index - 1, frame_index, frame_index + 2, frame_index + 3);
+        wait_frames(4);
+      end
+      expected_framing[0] = 0;
+      expected_bad_check = 0;
+
+      // Link 1 at each cycle of a request-channel access
+      for (int step = 0; step < 6; step++) begin
+        ctf_command commands [$];
+        ctf_frame frame;
+        ctf_ingest_state cleared = new();
+        int index;
+        for (int i = 0; i < 4; i++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD - i));
+        frame = command_frame(commands, 1);
+        foreach (commands[i]) begin
+          commands[i].expect_error = -1;
+          commands[i].check_data = 0;
+        end
+        index = place_frame(frame, 2);
+        wait_beat(0, index + 1, 0);
+        #(step * core_period * 1.5 + 6.0);
+        frame_index = link_frame[1];
+        set_reset(DOMAIN_FE1, 1'b0);
+        #200.0;
+        set_reset(DOMAIN_FE1, 1'b1);
+        stream[1].set_belief(cleared);
+        group_state[1].clear();
+        add_outage($sformatf("reset %0d of link 1", step), 0, 1, bin_of(1, frame_index - 1), bin_of(1, frame_index),
+                   bin_of(1, frame_index + 2), bin_of(1, frame_index + 3));
+        wait_commands(commands, index, 80);
+        foreach (commands[i]) if (!commands[i].error && commands[i].result != 0) error($sformatf("read of %h gave %0d", commands[i].address, commands[i].result));
+        wait_frames(3);
+      end
+      expected_framing[1] = 0;
+
+      // Merger at each cycle of a record's way out
+      for (int step = 0; step < 6; step++) begin
+        board.tolerate(now_bin() - 60, now_bin() + 2);
+        @(negedge clk_mrg);
+        #(step * 2.07);
+        set_reset(DOMAIN_MRG, 1'b0);
+        #200.0;
+        set_reset(DOMAIN_MRG, 1'b1);
+        wait_frames(3);
+      end
+
+      // Core alone, then all four together
+      note("reset of the core");
       scene.set_quiet_all(now_bin() + 1, now_bin() + 40);
       board.tolerate(now_bin() - 60, now_bin() + 2);
-      reset_while_stopped(DOMAIN_CORE, pass == 0);
-      hold_ack(DOMAIN_CORE, 1'b1, 3 * 20 * core_period);
-      set_stop(DOMAIN_CORE, 1'b0);
-      wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
+      @(negedge clk_core);
+      set_reset(DOMAIN_CORE, 1'b0);
+      #200.0;
+      set_reset(DOMAIN_CORE, 1'b1);
+      bring_up_core(next_bin);
+      wait_frames(3);
+      note("all resets together");
+      scene.set_quiet_all(now_bin() + 1, now_bin() + 40);
+      board.tolerate(now_bin() - 60, now_bin() + 2);
+      for (int g = 0; g < GROUPS; g++) begin
+        ctf_ingest_state cleared = new();
+        stream[g].set_belief(cleared);
+        group_state[g].clear();
+      end
+      release_all(200.0);
+      expected_framing[0] = 0;
+      expected_framing[1] = 0;
       bring_up_core(next_bin);
       scene.add_tracks(next_bin, next_bin + 40, 2.0, 0.8, 1.5);
-    end
-    if (board.status.size() != 0) error("a core reset gave a restart status record");
+      finish_run();
+    endtask
 
-    // Merger: reset while stopped, then with a stop request during the reset
-    for (int pass = 0; pass < 2; pass++) begin
+    // Checks that a stop request met by a reset is acknowledged after the release with the gate still closed
+    task reset_while_stopped(int domain, bit stop_first);
+      if (stop_first) begin
+        set_stop(domain, 1'b1);
+        wait_ack(domain, 1'b1, 80 * link_period);
+      end
+      set_reset(domain, 1'b0);
+      if (!stop_first) begin
+        #60.0;
+        set_stop(domain, 1'b1);
+      end
+      #10.0;
+      if (acknowledge(domain) !== 1'b0) begin
+        error($sformatf("stop_ack_%s stayed high in reset", domain_name(domain)));
+      end
+      #240.0;
+      set_reset(domain, 1'b1);
+      wait_ack(domain, 1'b1, 20 * link_period);
+    endtask
+
+    task run_reset_stopped();
+      int first_bin;
+      int next_bin;
+      int frame_index;
+      int resume_frame;
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      scene.add_tracks(first_bin, first_bin + 200, 2.0, 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      exact_counts = 0;
+
+      // Each link: reset while stopped, then a stop request during a reset while running
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          ctf_ingest_state cleared = new();
+          int domain;
+          domain = g == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
+          wait_frames(12);
+          note($sformatf("reset of link %0d %s", g, pass == 0 ? "while stopped" : "with a stop request during it"));
+          frame_index = link_frame[g] + 1;
+          wait_beat(g, frame_index, 8);
+          reset_while_stopped(domain, pass == 0);
+          group_blocked[g] = 1;
+          stream[g].set_belief(cleared);
+          group_state[g].clear();
+          hold_ack(domain, 1'b1, 5 * 20 * core_period);
+          resume_frame = link_frame[g] + 1;
+          wait_beat(g, resume_frame, 6);
+          set_stop(domain, 1'b0);
+          wait_ack(domain, 1'b0, 10 * link_period);
+          group_blocked[g] = 0;
+          add_outage($sformatf("link %0d reset %0d", g, pass), g == 0, g == 1, bin_of(g, frame_index), bin_of(g, frame_index + 1 - pass),
+                     bin_of(g, resume_frame + 1), bin_of(g, resume_frame + 2));
+        end
+        expected_framing[g] = 0;
+      end
+      expected_bad_check = 0;
+
+      // Core: reset while stopped, then with a stop request during the reset; neither is a restart
+      for (int pass = 0; pass < 2; pass++) begin
+        wait_frames(10);
+        note($sformatf("reset of the core %s", pass == 0 ? "while stopped" : "with a stop request during it"));
+        scene.set_quiet_all(now_bin() + 1, now_bin() + 40);
+        board.tolerate(now_bin() - 60, now_bin() + 2);
+        reset_while_stopped(DOMAIN_CORE, pass == 0);
+        hold_ack(DOMAIN_CORE, 1'b1, 3 * 20 * core_period);
+        set_stop(DOMAIN_CORE, 1'b0);
+        wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
+        bring_up_core(next_bin);
+        scene.add_tracks(next_bin, next_bin + 40, 2.0, 0.8, 1.5);
+      end
+      if (board.status.size() != 0) error("a core reset gave a restart status record");
+
+      // Merger: reset while stopped, then with a stop request during the reset
+      for (int pass = 0; pass < 2; pass++) begin
+        wait_frames(15);
+        note($sformatf("reset of the merger domain %s", pass == 0 ? "while stopped" : "with a stop request during it"));
+        board.tolerate(now_bin() - 60, now_bin() + 12);
+        reset_while_stopped(DOMAIN_MRG, pass == 0);
+        if (mrg_valid !== 1'b0) error("mrg_valid is high after a merger reset with its gate closed");
+        hold_ack(DOMAIN_MRG, 1'b1, 5 * 20 * core_period);
+        set_stop(DOMAIN_MRG, 1'b0);
+        wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
+      end
+      finish_run();
+    endtask
+
+    // Lets a link clock vanish at mid-frame and come back at mid-frame some frames later
+    task lose_link(int group, int lost_frames, bit with_request, output int lost_frame, output int back_frame);
+      int domain;
+      domain = group == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
+      lost_frame = link_frame[group] + 1;
+      wait_beat(group, lost_frame, 8);
+      link_enable[group] = 0;
+      group_blocked[group] = 1;
+      if (with_request) begin
+        #(20 * core_period);
+        set_stop(domain, 1'b1);
+        wait_ack(domain, 1'b1, 30 * core_period);
+      end
+      back_frame = lost_frame + lost_frames;
+      wait_beat(group, back_frame, 5);
+      link_enable[group] = 1;
+      if (with_request) begin
+        hold_ack(domain, 1'b1, 3 * 20 * core_period);
+        back_frame = link_frame[group] + 1;
+        wait_beat(group, back_frame, 6);
+        set_stop(domain, 1'b0);
+        wait_ack(domain, 1'b0, 10 * link_period);
+      end
+      group_blocked[group] = 0;
+    endtask
+
+    task run_link_loss();
+      int first_bin;
+      int lost_frame;
+      int back_frame;
+      int stop_frame;
+      int resume_frame;
+      ctf_command commands [$];
+      ctf_frame frame;
+      int index;
+      int old_pedestal;
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      scene.add_tracks(first_bin, first_bin + 230, 2.0, 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      wait_beat(0, first_bin + 15, 0);
+
+      // Lost without a request, with an access during the outage
+      note("clk_fe1 vanishes");
+      fork
+        lose_link(1, 10, 0, lost_frame, back_frame);
+        begin
+          wait_frames(4);
+          commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
+          run_commands(commands);
+          commands.delete();
+        end
+      join
+      add_outage("loss of link 1", 0, 1, bin_of(1, lost_frame), bin_of(1, lost_frame),
+                 bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
+
+      // Lost, then a stop request, acknowledged from the core side
       wait_frames(15);
-      note($sformatf("reset of the merger domain %s", pass == 0 ? "while stopped" : "with a stop request during it"));
-      board.tolerate(now_bin() - 60, now_bin() + 12);
-      reset_while_stopped(DOMAIN_MRG, pass == 0);
-      if (mrg_valid !== 1'b0) error("mrg_valid is high after a merger reset with its gate closed");
-      hold_ack(DOMAIN_MRG, 1'b1, 5 * 20 * core_period);
-      set_stop(DOMAIN_MRG, 1'b0);
-      wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
-    end
-    finish_run();
-  endtask
+      note("clk_fe1 vanishes and its stop is requested");
+      lose_link(1, 8, 1, lost_frame, back_frame);
+      add_outage("loss of link 1 with a stop", 0, 1, bin_of(1, lost_frame), bin_of(1, lost_frame),
+                 bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
 
-  // Lets a link clock vanish at mid-frame and come back at mid-frame some frames later
-  task automatic lose_link(int group, int lost_frames, bit with_request, output int lost_frame, output int back_frame);
-    int domain;
-    domain = group == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
-    lost_frame = link_frame[group] + 1;
-    wait_beat(group, lost_frame, 8);
-    link_enable[group] = 0;
-    group_blocked[group] = 1;
-    if (with_request) begin
-      #(20 * core_period);
-      set_stop(domain, 1'b1);
-      wait_ack(domain, 1'b1, 30 * core_period);
-    end
-    back_frame = lost_frame + lost_frames;
-    wait_beat(group, back_frame, 5);
-    link_enable[group] = 1;
-    if (with_request) begin
-      hold_ack(domain, 1'b1, 3 * 20 * core_period);
-      back_frame = link_frame[group] + 1;
-      wait_beat(group, back_frame, 6);
-      set_stop(domain, 1'b0);
-      wait_ack(domain, 1'b0, 10 * link_period);
-    end
-    group_blocked[group] = 0;
-  endtask
+      // Lost while the core is stopped
+      wait_frames(15);
+      note("clk_fe1 vanishes while the core is stopped");
+      stop_frame = link_frame[0] + 1;
+      wait_beat(0, stop_frame, 8);
+      set_stop(DOMAIN_CORE, 1'b1);
+      wait_ack(DOMAIN_CORE, 1'b1, 80 * core_period);
+      lose_link(1, 6, 1, lost_frame, back_frame);
+      resume_frame = link_frame[0] + 1;
+      wait_beat(0, resume_frame, 6);
+      set_stop(DOMAIN_CORE, 1'b0);
+      wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
+      expected_restarts++;
+      board.begin_segment(stop_frame + 3, settings);
+      add_core_outage("stop of the core", stop_frame, resume_frame, 0);
+      add_outage("loss of link 1 with the core stopped", 0, 1, bin_of(1, lost_frame), bin_of(1, lost_frame),
+                 bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
+      dropped_minimum[0] = 1;
 
-  task automatic run_link_loss();
-    int first_bin;
-    int lost_frame;
-    int back_frame;
-    int stop_frame;
-    int resume_frame;
-    ctf_command commands [$];
-    ctf_frame frame;
-    int index;
-    int old_pedestal;
-    bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-    scene.add_tracks(first_bin, first_bin + 230, 2.0, 0.8, 1.5);
-    ready_mode = READY_RANDOM;
-    ready_percent = 90;
-    wait_beat(0, first_bin + 15, 0);
-
-    // Lost without a request, with an access during the outage
-    note("clk_fe1 vanishes");
-    fork
-      lose_link(1, 10, 0, lost_frame, back_frame);
-      begin
-        wait_frames(4);
-        commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
-        run_commands(commands);
-        commands.delete();
+      // A pedestal write to link 1, which then vanishes, and a core stop during the outage
+      wait_frames(15);
+      note("pedestal write to link 1, then clk_fe1 vanishes");
+      old_pedestal = group_state[1].pedestal[DEAD_INDEX];
+      commands.push_back(write_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX, 77));
+      for (int i = 0; i < 4; i++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
+      frame = command_frame(commands, 1);
+      foreach (commands[i]) begin
+        commands[i].expect_error = -1;
+        commands[i].check_data = 0;
       end
-    join
-    add_outage("loss of link 1", 0, 1, bin_of(1, lost_frame), bin_of(1, lost_frame),
-               bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
-
-    // Lost, then a stop request, acknowledged from the core side
-    wait_frames(15);
-    note("clk_fe1 vanishes and its stop is requested");
-    lose_link(1, 8, 1, lost_frame, back_frame);
-    add_outage("loss of link 1 with a stop", 0, 1, bin_of(1, lost_frame), bin_of(1, lost_frame),
-               bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
-
-    // Lost while the core is stopped
-    wait_frames(15);
-    note("clk_fe1 vanishes while the core is stopped");
-    stop_frame = link_frame[0] + 1;
-    wait_beat(0, stop_frame, 8);
-    set_stop(DOMAIN_CORE, 1'b1);
-    wait_ack(DOMAIN_CORE, 1'b1, 80 * core_period);
-    lose_link(1, 6, 1, lost_frame, back_frame);
-    resume_frame = link_frame[0] + 1;
-    wait_beat(0, resume_frame, 6);
-    set_stop(DOMAIN_CORE, 1'b0);
-    wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
-    expected_restarts++;
-    board.begin_segment(stop_frame + 3, settings);
-    add_core_outage("stop of the core", stop_frame, resume_frame, 0);
-    add_outage("loss of link 1 with the core stopped", 0, 1, bin_of(1, lost_frame), bin_of(1, lost_frame),
-               bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
-    dropped_minimum[0] = 1;
-
-    // A pedestal write to link 1, which then vanishes, and a core stop during the outage
-    wait_frames(15);
-    note("pedestal write to link 1, then clk_fe1 vanishes");
-    old_pedestal = group_state[1].pedestal[DEAD_INDEX];
-    commands.push_back(write_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX, 77));
-    for (int i = 0; i < 4; i++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
-    frame = command_frame(commands, 1);
-    foreach (commands[i]) begin
-      commands[i].expect_error = -1;
-      commands[i].check_data = 0;
-    end
-    index = place_frame(frame, 2);
-    fork
-      begin
-        wait_beat(0, index + 1, 0);
-        #(3 * core_period);
-        lost_frame = link_frame[1];
-        @(negedge link_source[1]);
-        link_enable[1] = 0;
-        group_blocked[1] = 1;
+      index = place_frame(frame, 2);
+      fork
+        begin
+          wait_beat(0, index + 1, 0);
+          #(3 * core_period);
+          lost_frame = link_frame[1];
+          @(negedge link_source[1]);
+          link_enable[1] = 0;
+          group_blocked[1] = 1;
+        end
+        wait_commands(commands, index, 40);
+      join
+      if (!commands[0].error && commands[0].result != 77) error($sformatf("the write to link 1 returned %0d", commands[0].result));
+      for (int i = 1; i < commands.size(); i++) begin
+        if (!commands[i].error) error($sformatf("read %0d of link 1 passed without its clock", i));
       end
-      wait_commands(commands, index, 40);
-    join
-    if (!commands[0].error && commands[0].result != 77) error($sformatf("the write to link 1 returned %0d", commands[0].result));
-    for (int i = 1; i < commands.size(); i++) begin
-      if (!commands[i].error) error($sformatf("read %0d of link 1 passed without its clock", i));
-    end
-    note($sformatf("the write that met the outage ended with error flag %0d", commands[0].error));
-    stop_frame = link_frame[0] + 1;
-    wait_beat(0, stop_frame, 8);
-    set_stop(DOMAIN_CORE, 1'b1);
-    wait_ack(DOMAIN_CORE, 1'b1, 80 * core_period);
-    resume_frame = stop_frame + 4;
-    wait_beat(0, resume_frame, 6);
-    set_stop(DOMAIN_CORE, 1'b0);
-    wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
-    expected_restarts++;
-    board.begin_segment(stop_frame + 3, settings);
-    add_core_outage("stop of the core during the outage", stop_frame, resume_frame, 0);
-    back_frame = link_frame[1] + 1;
-    wait_beat(1, back_frame, 5);
-    link_enable[1] = 1;
-    group_blocked[1] = 0;
-    add_outage("loss of link 1 after a write", 0, 1, bin_of(1, lost_frame - 1), bin_of(1, lost_frame),
-               bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
-    wait_frames(3);
-    commands.delete();
-    commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX));
-    commands[0].expect_error = 0;
-    run_commands(commands);
-    if (commands[0].result != 77 && commands[0].result != old_pedestal) begin
-      error($sformatf("the pedestal written during the outage reads %0d", commands[0].result));
-    end
-    commands.delete();
-    commands.push_back(write_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX, old_pedestal));
-    run_commands(commands);
-    finish_run();
-    check_status();
-  endtask
+      note($sformatf("the write that met the outage ended with error flag %0d", commands[0].error));
+      stop_frame = link_frame[0] + 1;
+      wait_beat(0, stop_frame, 8);
+      set_stop(DOMAIN_CORE, 1'b1);
+      wait_ack(DOMAIN_CORE, 1'b1, 80 * core_period);
+      resume_frame = stop_frame + 4;
+      wait_beat(0, resume_frame, 6);
+      set_stop(DOMAIN_CORE, 1'b0);
+      wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
+      expected_restarts++;
+      board.begin_segment(stop_frame + 3, settings);
+      add_core_outage("stop of the core during the outage", stop_frame, resume_frame, 0);
+      back_frame = link_frame[1] + 1;
+      wait_beat(1, back_frame, 5);
+      link_enable[1] = 1;
+      group_blocked[1] = 0;
+      add_outage("loss of link 1 after a write", 0, 1, bin_of(1, lost_frame - 1), bin_of(1, lost_frame),
+                 bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
+      wait_frames(3);
+      commands.delete();
+      commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX));
+      commands[0].expect_error = 0;
+      run_commands(commands);
+      if (commands[0].result != 77 && commands[0].result != old_pedestal) begin
+        error($sformatf("the pedestal written during the outage reads %0d", commands[0].result));
+      end
+      commands.delete();
+      commands.push_back(write_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX, old_pedestal));
+      run_commands(commands);
+      finish_run();
+      check_status();
+    endtask
 
-  task automatic run_config();
-    int first_bin;
-    ctf_command commands [$];
-    ctf_command second [$];
-    ctf_frame frame;
-    int index;
-    bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-    scene.add_tracks(first_bin, first_bin + 230, 2.0, 0.8, 1.5);
-    ready_mode = READY_RANDOM;
-    ready_percent = 90;
-    wait_beat(0, first_bin + 10, 0);
+    task run_config();
+      int first_bin;
+      ctf_command commands [$];
+      ctf_command second [$];
+      ctf_frame frame;
+      int index;
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      scene.add_tracks(first_bin, first_bin + 230, 2.0, 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      wait_beat(0, first_bin + 10, 0);
 
-    // Read-back of the map during traffic
-    note("register reads during traffic");
-    for (int a = REG_ID; a <= REG_OFFSET1; a++) if (core_register_exists(a)) commands.push_back(read_command(a));
-    for (int a = REG_BIN; a <= REG_CONFIG_BUSY; a++) commands.push_back(read_command(a));
-    for (int g = 0; g < GROUPS; g++) begin
-      commands.push_back(read_command(REG_GROUP_BASE + 16'h100 * g + GREG_THRESHOLD));
-      commands.push_back(read_command(REG_GROUP_BASE + 16'h100 * g + DEAD_INDEX));
-      for (int p = 0; p < 6; p++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 * g + random.below(DEAD_INDEX)));
-    end
-    run_commands(commands);
-    commands.delete();
-
-    // Read after write in one frame
-    note("read after write");
-    commands.push_back(write_command(REG_OFFSET0, (core_value[REG_OFFSET0] + 1) % PHASES));
-    commands.push_back(read_command(REG_OFFSET0));
-    commands.push_back(write_command(REG_OFFSET0, core_value[REG_OFFSET0]));
-    commands.push_back(read_command(REG_OFFSET0));
-    for (int g = 0; g < GROUPS; g++) begin
-      int address;
-      int old_value;
-      address = REG_GROUP_BASE + 16'h100 * g + DEAD_INDEX;
-      old_value = group_state[g].pedestal[DEAD_INDEX];
-      commands.push_back(write_command(address, 300 + g));
-      commands.push_back(read_command(address));
-      commands.push_back(write_command(address, old_value));
-      commands.push_back(read_command(address));
-    end
-    commands.push_back(write_command(REG_PEAK_THRESHOLD, core_value[REG_PEAK_THRESHOLD]));
-    commands.push_back(read_command(REG_PEAK_THRESHOLD));
-    run_commands(commands);
-    if (commands[1].result != (core_value[REG_OFFSET0] + 1) % PHASES) error("read after write of the offset gave the old value");
-    commands.delete();
-
-    // Out-of-range windows and lengths, unknown addresses, read-only registers, empty commands
-    note("out-of-range writes and bad addresses");
-    commands.push_back(write_command(REG_PAD_WINDOW, 32'h1D02));
-    commands.push_back(write_command(REG_TIME_WINDOW, 32'h0307));
-    commands.push_back(write_command(REG_TIME_WINDOW, 32'h0105));
-    commands.push_back(write_command(REG_TIME_WINDOW, 32'h0001));
-    commands.push_back(write_command(REG_MIN_LENGTH, 1));
-    commands.push_back(write_command(REG_MIN_LENGTH, 9));
-    commands.push_back(read_command(REG_PAD_WINDOW));
-    commands.push_back(read_command(REG_TIME_WINDOW));
-    commands.push_back(read_command(REG_MIN_LENGTH));
-    commands.push_back(write_command(REG_ID, 1));
-    commands.push_back(write_command(REG_BIN, 1));
-    commands.push_back(write_command(REG_GROUP_BASE + GREG_FRAMING, 1));
-    begin
-      ctf_command empty = new(OP_NONE, REG_ID, 0);
-      ctf_command other = new(3, REG_ID, 0);
-      commands.push_back(empty);
-      commands.push_back(other);
-    end
-    run_commands(commands);
-    commands.delete();
-    begin
-      int unknown [$] = '{16'h0001, 16'h0016, 16'h001F, 16'h0029, 16'h0038, 16'h0047, 16'h004F, 16'h0057,
-                          16'h005F, 16'h0100, 16'h1084, 16'h10FF, 16'h1184, 16'h1200, 16'hFFFF};
-      foreach (unknown[i]) commands.push_back(read_command(unknown[i]));
+      // Read-back of the map during traffic
+      note("register reads during traffic");
+      for (int a = REG_ID; a <= REG_OFFSET1; a++) if (core_register_exists(a)) commands.push_back(read_command(a));
+      for (int a = REG_BIN; a <= REG_CONFIG_BUSY; a++) commands.push_back(read_command(a));
+      for (int g = 0; g < GROUPS; g++) begin
+        commands.push_back(read_command(REG_GROUP_BASE + 16'h100 * g + GREG_THRESHOLD));
+        commands.push_back(read_command(REG_GROUP_BASE + 16'h100 * g + DEAD_INDEX));
+        for (int p = 0; p < 6; p++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 * g + random.below(DEAD_INDEX)));
+      end
       run_commands(commands);
       commands.delete();
-    end
 
-    // A wrong key is a framing error, and the next marker starts a frame
-    note("wrong key and failed check");
-    frame = new(FRAME_CUSTOM);
-    for (int k = 0; k < BEATS; k++) begin
-      frame.first[k] = 0;
-      frame.beat[k] = {random.next(), 16'h0};
-    end
-    frame.beat[0] = CONFIG_KEY ^ 80'h1;
-    index = place_frame(frame, 2);
-    expected_framing[0]++;
-    wait_beat(0, index + 3, 0);
+      // Read after write in one frame
+      note("read after write");
+      commands.push_back(write_command(REG_OFFSET0, (core_value[REG_OFFSET0] + 1) % PHASES));
+      commands.push_back(read_command(REG_OFFSET0));
+      commands.push_back(write_command(REG_OFFSET0, core_value[REG_OFFSET0]));
+      commands.push_back(read_command(REG_OFFSET0));
+      for (int g = 0; g < GROUPS; g++) begin
+        int address;
+        int old_value;
+        address = REG_GROUP_BASE + 16'h100 * g + DEAD_INDEX;
+        old_value = group_state[g].pedestal[DEAD_INDEX];
+        commands.push_back(write_command(address, 300 + g));
+        commands.push_back(read_command(address));
+        commands.push_back(write_command(address, old_value));
+        commands.push_back(read_command(address));
+      end
+      commands.push_back(write_command(REG_PEAK_THRESHOLD, core_value[REG_PEAK_THRESHOLD]));
+      commands.push_back(read_command(REG_PEAK_THRESHOLD));
+      run_commands(commands);
+      if (commands[1].result != (core_value[REG_OFFSET0] + 1) % PHASES) error("read after write of the offset gave the old value");
+      commands.delete();
 
-    // A failed check drops the frame and counts it
-    commands.push_back(read_command(REG_ID));
-    commands.push_back(read_command(REG_BIN));
-    frame = command_frame(commands, 0);
-    frame.beat[BEATS - 1] ^= 80'h100;
-    foreach (commands[i]) forbidden_tag[commands[i].tag] = 1;
-    index = place_frame(frame, 2);
-    expected_bad_check++;
-    wait_beat(0, index + 8, 0);
-    commands.delete();
-
-    // A frame that arrives while the last one still executes is dropped and counted
-    note("configuration frame while busy");
-    for (int i = 0; i < COMMANDS_PER_FRAME; i++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
-    frame = command_frame(commands, 1);
-    index = place_frame(frame, 2);
-    second.push_back(read_command(REG_ID));
-    frame = command_frame(second, 0);
-    foreach (second[i]) forbidden_tag[second[i].tag] = 1;
-    frame.index = index + 1;
-    stream[0].place(frame);
-    expected_busy_drop++;
-    wait_beat(0, index + 1, 0);
-    wait_commands(commands, index, 80);
-    commands.delete();
-
-    // Registers of a stopped link end with the error flag at once
-    note("accesses to a stopped link");
-    wait_frames(5);
-    fork
-      link_stop(1, 12);
+      // Out-of-range windows and lengths, unknown addresses, read-only registers, empty commands
+      note("out-of-range writes and bad addresses");
+      commands.push_back(write_command(REG_PAD_WINDOW, 32'h1D02));
+      commands.push_back(write_command(REG_TIME_WINDOW, 32'h0307));
+      commands.push_back(write_command(REG_TIME_WINDOW, 32'h0105));
+      commands.push_back(write_command(REG_TIME_WINDOW, 32'h0001));
+      commands.push_back(write_command(REG_MIN_LENGTH, 1));
+      commands.push_back(write_command(REG_MIN_LENGTH, 9));
+      commands.push_back(read_command(REG_PAD_WINDOW));
+      commands.push_back(read_command(REG_TIME_WINDOW));
+      commands.push_back(read_command(REG_MIN_LENGTH));
+      commands.push_back(write_command(REG_ID, 1));
+      commands.push_back(write_command(REG_BIN, 1));
+      commands.push_back(write_command(REG_GROUP_BASE + GREG_FRAMING, 1));
       begin
-        wait_frames(3);
-        commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
-        commands.push_back(write_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX, 99));
-        commands.push_back(read_command(REG_GROUP_BASE + GREG_THRESHOLD));
+        ctf_command empty = new(OP_NONE, REG_ID, 0);
+        ctf_command other = new(3, REG_ID, 0);
+        commands.push_back(empty);
+        commands.push_back(other);
+      end
+      run_commands(commands);
+      commands.delete();
+      begin
+        int unknown [$] = '{16'h0001, 16'h0016, 16'h001F, 16'h0029, 16'h0038, 16'h0047, 16'h004F, 16'h0057,
+                            16'h005F, 16'h0100, 16'h1084, 16'h10FF, 16'h1184, 16'h1200, 16'hFFFF};
+        foreach (unknown[i]) commands.push_back(read_command(unknown[i]));
         run_commands(commands);
         commands.delete();
       end
-    join
-    finish_run();
-  endtask
 
-  // A track of the given slope in bins per row, crossing rows first_row to last_row
-  function automatic void add_slope_track(int bin, int slope, int first_row, int last_row);
-    scene.add_track(bin, slope, random.span(4.0, 27.0), random.span(-0.8, 0.8), first_row, last_row, 260);
-    scene.live(bin - 20, bin + 20);
-  endfunction
+      // A wrong key is a framing error, and the next marker starts a frame
+      note("wrong key and failed check");
+      frame = new(FRAME_CUSTOM);
+      for (int k = 0; k < BEATS; k++) begin
+        frame.first[k] = 0;
+        frame.beat[k] = {random.next(), 16'h0};
+      end
+      frame.beat[0] = CONFIG_KEY ^ 80'h1;
+      index = place_frame(frame, 2);
+      expected_framing[0]++;
+      wait_beat(0, index + 3, 0);
 
-  task automatic run_asym();
-    int first_bin;
-    int segment_start;
-    int clean_bin;
-    ctf_command commands [$];
-    settings.dt_lo = -2;
-    settings.dt_hi = 0;
-    bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      // A failed check drops the frame and counts it
+      commands.push_back(read_command(REG_ID));
+      commands.push_back(read_command(REG_BIN));
+      frame = command_frame(commands, 0);
+      frame.beat[BEATS - 1] ^= 80'h100;
+      foreach (commands[i]) forbidden_tag[commands[i].tag] = 1;
+      index = place_frame(frame, 2);
+      expected_bad_check++;
+      wait_beat(0, index + 8, 0);
+      commands.delete();
 
-    // Window -2..0: tracks two bins earlier on each row, random tracks inside the window, and a track that ends on row 5
-    for (int b = first_bin + 16; b < first_bin + 100; b += 6) add_slope_track(b, -2, 0, ROWS - 1);
-    scene.add_track_set(first_bin + 16, first_bin + 100, 0.8, -1.8, 0.0, 1.2, 15, 0);
-    clean_bin = first_bin + 130;
-    add_slope_track(clean_bin, -1, 0, 5);
-    ready_mode = READY_RANDOM;
-    ready_percent = 90;
-    wait_beat(0, clean_bin + 30, 0);
+      // A frame that arrives while the last one still executes is dropped and counted
+      note("configuration frame while busy");
+      for (int i = 0; i < COMMANDS_PER_FRAME; i++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
+      frame = command_frame(commands, 1);
+      index = place_frame(frame, 2);
+      second.push_back(read_command(REG_ID));
+      frame = command_frame(second, 0);
+      foreach (second[i]) forbidden_tag[second[i].tag] = 1;
+      frame.index = index + 1;
+      stream[0].place(frame);
+      expected_busy_drop++;
+      wait_beat(0, index + 1, 0);
+      wait_commands(commands, index, 80);
+      commands.delete();
 
-    // Window 0..+2
-    settings.dt_lo = 0;
-    settings.dt_hi = 2;
-    commands.delete();
-    settings_commands(commands);
-    run_commands(commands);
-    segment_start = now_bin() + 2;
-    board.begin_segment(segment_start, settings);
-    for (int b = segment_start + 4; b < segment_start + 90; b += 6) add_slope_track(b, 2, 0, ROWS - 1);
-    scene.add_track_set(segment_start + 4, segment_start + 90, 0.8, 0.0, 1.8, 1.2, 15, 0);
-    clean_bin = segment_start + 115;
-    add_slope_track(clean_bin, 1, 0, 5);
-    wait_beat(0, clean_bin + 30, 0);
+      // Registers of a stopped link end with the error flag at once
+      note("accesses to a stopped link");
+      wait_frames(5);
+      fork
+        link_stop(1, 12);
+        begin
+          wait_frames(3);
+          commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
+          commands.push_back(write_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX, 99));
+          commands.push_back(read_command(REG_GROUP_BASE + GREG_THRESHOLD));
+          run_commands(commands);
+          commands.delete();
+        end
+      join
+      finish_run();
+    endtask
 
-    // Default window with the longest min_length
-    settings.set_defaults();
-    settings.min_length = 8;
-    commands.delete();
-    settings_commands(commands);
-    run_commands(commands);
-    segment_start = now_bin() + 2;
-    board.begin_segment(segment_start, settings);
-    scene.add_tracks(segment_start + 4, segment_start + 50, 2.0, 0.8, 1.5);
-    finish_run();
-    check_asym();
-  endtask
+    // A track of the given slope in bins per row, crossing rows first_row to last_row
+    function void add_slope_track(int bin, int slope, int first_row, int last_row);
+      scene.add_track(bin, slope, random.span(4.0, 27.0), random.span(-0.8, 0.8), first_row, last_row, 260);
+      scene.live(bin - 20, bin + 20);
+    endfunction
 
-  // The hand-made tracks must come out whole: eight rows for slopes of 2, rows 0 to 5 for the short one
-  task automatic check_asym();
-    int whole [3];
-    int short_ones;
-    foreach (board.segment[s]) begin
-      whole[s] = 0;
-      for (int k = 0; k < STAGES; k++) begin
-        foreach (board.segment[s].finder.tracklets[k].item[i]) begin
-          ctf_tracklet entry = board.segment[s].finder.tracklets[k].item[i];
-          int span;
-          span = entry.last_bin - entry.first_bin;
-          if (entry.first_row == 0 && entry.last_row == ROWS - 1 && (span == 14 || span == -14)) whole[s]++;
-          if (entry.first_row == 0 && entry.last_row == 5 && s < 2) short_ones++;
+    task run_asym();
+      int first_bin;
+      int segment_start;
+      int clean_bin;
+      ctf_command commands [$];
+      settings.dt_lo = -2;
+      settings.dt_hi = 0;
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+
+      // Window -2..0: tracks two bins earlier on each row, random tracks inside the window, and a track that ends on row 5
+      for (int b = first_bin + 16; b < first_bin + 100; b += 6) add_slope_track(b, -2, 0, ROWS - 1);
+      scene.add_track_set(first_bin + 16, first_bin + 100, 0.8, -1.8, 0.0, 1.2, 15, 0);
+      clean_bin = first_bin + 130;
+      add_slope_track(clean_bin, -1, 0, 5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      wait_beat(0, clean_bin + 30, 0);
+
+      // Window 0..+2
+      settings.dt_lo = 0;
+      settings.dt_hi = 2;
+      commands.delete();
+      settings_commands(commands);
+      run_commands(commands);
+      segment_start = now_bin() + 2;
+      board.begin_segment(segment_start, settings);
+      for (int b = segment_start + 4; b < segment_start + 90; b += 6) add_slope_track(b, 2, 0, ROWS - 1);
+      scene.add_track_set(segment_start + 4, segment_start + 90, 0.8, 0.0, 1.8, 1.2, 15, 0);
+      clean_bin = segment_start + 115;
+      add_slope_track(clean_bin, 1, 0, 5);
+      wait_beat(0, clean_bin + 30, 0);
+
+      // Default window with the longest min_length
+      settings.set_defaults();
+      settings.min_length = 8;
+      commands.delete();
+      settings_commands(commands);
+      run_commands(commands);
+      segment_start = now_bin() + 2;
+      board.begin_segment(segment_start, settings);
+      scene.add_tracks(segment_start + 4, segment_start + 50, 2.0, 0.8, 1.5);
+      finish_run();
+      check_asym();
+    endtask
+
+    // The hand-made tracks must come out whole: eight rows for slopes of 2, rows 0 to 5 for the short one
+    task check_asym();
+      int whole [3];
+      int short_ones;
+      foreach (board.segment[s]) begin
+        whole[s] = 0;
+        for (int k = 0; k < STAGES; k++) begin
+          foreach (board.segment[s].finder.tracklets[k].item[i]) begin
+            ctf_tracklet entry = board.segment[s].finder.tracklets[k].item[i];
+            int span;
+            span = entry.last_bin - entry.first_bin;
+            if (entry.first_row == 0 && entry.last_row == ROWS - 1 && (span == 14 || span == -14)) whole[s]++;
+            if (entry.first_row == 0 && entry.last_row == 5 && s < 2) short_ones++;
+          end
         end
       end
-    end
-    note($sformatf("eight-row tracklets of slope 2: %0d with window -2..0, %0d with window 0..2; six-row tracklets: %0d",
-                   whole[0], whole[1], short_ones));
-    if (whole[0] < 5 || whole[1] < 5) error("too few eight-row tracklets of slope 2 in the model");
-    if (short_ones < 2) error("the tracks that end on row 5 gave no tracklet in the model");
-  endtask
+      note($sformatf("eight-row tracklets of slope 2: %0d with window -2..0, %0d with window 0..2; six-row tracklets: %0d",
+                     whole[0], whole[1], short_ones));
+      if (whole[0] < 5 || whole[1] < 5) error("too few eight-row tracklets of slope 2 in the model");
+      if (short_ones < 2) error("the tracks that end on row 5 gave no tracklet in the model");
+    endtask
 
-  task automatic run_overflow();
-    int first_bin;
-    int burst_bin;
-    int segment_start;
-    int stop_bin;
-    int release_bin;
-    ctf_command commands [$];
-    bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-    ready_mode = READY_RANDOM;
-    ready_percent = 90;
-    skips_allowed = 1;
+    task run_overflow();
+      int first_bin;
+      int burst_bin;
+      int segment_start;
+      int stop_bin;
+      int release_bin;
+      ctf_command commands [$];
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      skips_allowed = 1;
 
-    // Eleven and ten isolated peaks in one bin of one row
-    scene.add_tracks(first_bin, first_bin + 10, 1.0, 0.8, 1.5);
-    for (int p = 1; p < PADS; p += 3) scene.add_peak(first_bin + 30, 2, p, 200 + 7 * p);
-    for (int p = 0; p < 30; p += 3) scene.add_peak(first_bin + 36, 5, p, 180 + 5 * p);
-    wait_beat(0, first_bin + 60, 0);
+      // Eleven and ten isolated peaks in one bin of one row
+      scene.add_tracks(first_bin, first_bin + 10, 1.0, 0.8, 1.5);
+      for (int p = 1; p < PADS; p += 3) scene.add_peak(first_bin + 30, 2, p, 200 + 7 * p);
+      for (int p = 0; p < 30; p += 3) scene.add_peak(first_bin + 36, 5, p, 180 + 5 * p);
+      wait_beat(0, first_bin + 60, 0);
 
-    // Chain-table burst with the widest window: row 3 full in one bin, row 4 full in five bins, row 2 quiet
-    settings.dt_lo = -2;
-    settings.dt_hi = 2;
-    commands.delete();
-    settings_commands(commands);
-    run_commands(commands);
-    segment_start = now_bin() + 2;
-    board.begin_segment(segment_start, settings);
-    burst_bin = segment_start + 10;
-    for (int i = 0; i < CLUSTERS_PER_BIN; i++) scene.add_peak(burst_bin, 3, 4 * i + 1, 240);
-    for (int b = -2; b <= 2; b++) begin
-      for (int i = 0; i < CLUSTERS_PER_BIN; i++) scene.add_peak(burst_bin + b, 4, 4 * i + ((b & 1) ? 2 : 0), 230 + 3 * i);
-    end
-    for (int i = 0; i < 6; i++) scene.add_track(burst_bin + random.span(-3.0, 3.0), random.span(-0.8, 0.8), random.span(2.0, 29.0),
-                                                random.span(-1.0, 1.0), 5, ROWS - 1, 250);
-    wait_beat(0, burst_bin + 30, 0);
+      // Chain-table burst with the widest window: row 3 full in one bin, row 4 full in five bins, row 2 quiet
+      settings.dt_lo = -2;
+      settings.dt_hi = 2;
+      commands.delete();
+      settings_commands(commands);
+      run_commands(commands);
+      segment_start = now_bin() + 2;
+      board.begin_segment(segment_start, settings);
+      burst_bin = segment_start + 10;
+      for (int i = 0; i < CLUSTERS_PER_BIN; i++) scene.add_peak(burst_bin, 3, 4 * i + 1, 240);
+      for (int b = -2; b <= 2; b++) begin
+        for (int i = 0; i < CLUSTERS_PER_BIN; i++) scene.add_peak(burst_bin + b, 4, 4 * i + ((b & 1) ? 2 : 0), 230 + 3 * i);
+      end
+      for (int i = 0; i < 6; i++) scene.add_track(burst_bin + random.span(-3.0, 3.0), random.span(-0.8, 0.8), random.span(2.0, 29.0),
+                                                  random.span(-1.0, 1.0), 5, ROWS - 1, 250);
+      wait_beat(0, burst_bin + 30, 0);
 
-    // A merger stop longer than the buffer covers at the design point
-    settings.set_defaults();
-    commands.delete();
-    settings_commands(commands);
-    run_commands(commands);
-    segment_start = now_bin() + 2;
-    board.begin_segment(segment_start, settings);
-    scene.add_tracks(segment_start + 2, segment_start + 480, 2.0, 0.8, 1.5);
-    wait_beat(0, segment_start + 20, 0);
-    note("merger stop of 7,000 core cycles");
-    stop_bin = now_bin();
-    set_stop(DOMAIN_MRG, 1'b1);
-    wait_ack(DOMAIN_MRG, 1'b1, 40 * merger_period);
-    #(7000 * core_period);
-    release_bin = now_bin();
-    set_stop(DOMAIN_MRG, 1'b0);
-    wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
-    board.exclude(stop_bin, release_bin + 70);
-    exact_counts = 1;
-    finish_run();
-    begin
-      int skipped;
-      skipped = 0;
-      for (int k = 0; k < STAGES; k++) skipped += counter[REG_SKIPPED + k];
-      note($sformatf("%0d seed bins skipped during the merger stop", skipped));
-      if (skipped == 0) error("no stage skipped a bin during a merger stop beyond the buffer's reach");
-    end
-    for (int r = 0; r < ROWS; r++) if (board.model_overflow(r) > 0) note($sformatf("row %0d lost %0d clusters to overflow", r, board.model_overflow(r)));
-    if (board.model_overflow(2) != 3 || board.model_overflow(5) != 2) error("the overflow case did not give 3 and 2 lost clusters in the model");
-  endtask
+      // A merger stop longer than the buffer covers at the design point
+      settings.set_defaults();
+      commands.delete();
+      settings_commands(commands);
+      run_commands(commands);
+      segment_start = now_bin() + 2;
+      board.begin_segment(segment_start, settings);
+      scene.add_tracks(segment_start + 2, segment_start + 480, 2.0, 0.8, 1.5);
+      wait_beat(0, segment_start + 20, 0);
+      note("merger stop of 7,000 core cycles");
+      stop_bin = now_bin();
+      set_stop(DOMAIN_MRG, 1'b1);
+      wait_ack(DOMAIN_MRG, 1'b1, 40 * merger_period);
+      #(7000 * core_period);
+      release_bin = now_bin();
+      set_stop(DOMAIN_MRG, 1'b0);
+      wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
+      board.exclude(stop_bin, release_bin + 70);
+      exact_counts = 1;
+      finish_run();
+      begin
+        int skipped;
+        skipped = 0;
+        for (int k = 0; k < STAGES; k++) skipped += counter[REG_SKIPPED + k];
+        note($sformatf("%0d seed bins skipped during the merger stop", skipped));
+        if (skipped == 0) error("no stage skipped a bin during a merger stop beyond the buffer's reach");
+      end
+      for (int r = 0; r < ROWS; r++) if (board.model_overflow(r) > 0) note($sformatf("row %0d lost %0d clusters to overflow", r, board.model_overflow(r)));
+      if (board.model_overflow(2) != 3 || board.model_overflow(5) != 2) error("the overflow case did not give 3 and 2 lost clusters in the model");
+    endtask
 
-  task automatic run_stop_all();
-    int first_bin;
-    int stop_frame;
-    int resume_frame;
-    int dense_bin;
-    int release_bin;
-    logic [63:0] waiting;
-    bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-    scene.add_tracks(first_bin, first_bin + 90, 2.0, 0.8, 1.5);
-    ready_mode = READY_RANDOM;
-    ready_percent = 90;
-    wait_beat(0, first_bin + 20, 0);
+    task run_stop_all();
+      int first_bin;
+      int stop_frame;
+      int resume_frame;
+      int dense_bin;
+      int release_bin;
+      logic [63:0] waiting;
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      scene.add_tracks(first_bin, first_bin + 90, 2.0, 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      wait_beat(0, first_bin + 20, 0);
 
-    // Core, then both links; restart the links first
-    note("stop of the core, then both links");
-    stop_frame = link_frame[0] + 1;
-    wait_beat(0, stop_frame, 8);
-    set_stop(DOMAIN_CORE, 1'b1);
-    wait_ack(DOMAIN_CORE, 1'b1, 80 * core_period);
-    set_stop(DOMAIN_FE0, 1'b1);
-    set_stop(DOMAIN_FE1, 1'b1);
-    wait_ack(DOMAIN_FE0, 1'b1, 40 * link_period);
-    wait_ack(DOMAIN_FE1, 1'b1, 40 * link_period);
-    group_blocked[0] = 1;
-    group_blocked[1] = 1;
-    wait_frames(5);
-    set_stop(DOMAIN_FE1, 1'b0);
-    wait_ack(DOMAIN_FE1, 1'b0, 10 * link_period);
-    set_stop(DOMAIN_FE0, 1'b0);
-    wait_ack(DOMAIN_FE0, 1'b0, 10 * link_period);
-    group_blocked[0] = 0;
-    group_blocked[1] = 0;
-    resume_frame = link_frame[0] + 1;
-    wait_beat(0, resume_frame, 6);
-    set_stop(DOMAIN_CORE, 1'b0);
-    wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
-    expected_restarts++;
-    board.begin_segment(stop_frame + 3, settings);
-    add_core_outage("stop of everything", stop_frame, resume_frame, 0);
-    dropped_minimum[0] = 1;
-    dropped_minimum[1] = 1;
+      // Core, then both links; restart the links first
+      note("stop of the core, then both links");
+      stop_frame = link_frame[0] + 1;
+      wait_beat(0, stop_frame, 8);
+      set_stop(DOMAIN_CORE, 1'b1);
+      wait_ack(DOMAIN_CORE, 1'b1, 80 * core_period);
+      set_stop(DOMAIN_FE0, 1'b1);
+      set_stop(DOMAIN_FE1, 1'b1);
+      wait_ack(DOMAIN_FE0, 1'b1, 40 * link_period);
+      wait_ack(DOMAIN_FE1, 1'b1, 40 * link_period);
+      group_blocked[0] = 1;
+      group_blocked[1] = 1;
+      wait_frames(5);
+      set_stop(DOMAIN_FE1, 1'b0);
+      wait_ack(DOMAIN_FE1, 1'b0, 10 * link_period);
+      set_stop(DOMAIN_FE0, 1'b0);
+      wait_ack(DOMAIN_FE0, 1'b0, 10 * link_period);
+      group_blocked[0] = 0;
+      group_blocked[1] = 0;
+      resume_frame = link_frame[0] + 1;
+      wait_beat(0, resume_frame, 6);
+      set_stop(DOMAIN_CORE, 1'b0);
+      wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
+      expected_restarts++;
+      board.begin_segment(stop_frame + 3, settings);
+      add_core_outage("stop of everything", stop_frame, resume_frame, 0);
+      dropped_minimum[0] = 1;
+      dropped_minimum[1] = 1;
 
-    // A merger stop while the merger holds mrg_ready low
-    wait_frames(25);
-    note("merger stop with mrg_ready low");
-    ready_mode = READY_LOW;
-    wait (mrg_valid === 1'b1);
-    #1.0;
-    waiting = mrg_data;
-    set_stop(DOMAIN_MRG, 1'b1);
-    wait_ack(DOMAIN_MRG, 1'b1, 40 * merger_period);
-    if (mrg_valid !== 1'b1 || mrg_data !== waiting) error("the waiting record changed during the merger stop");
-    wait_frames(5);
-    set_stop(DOMAIN_MRG, 1'b0);
-    wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
-    ready_mode = READY_RANDOM;
+      // A merger stop while the merger holds mrg_ready low
+      wait_frames(25);
+      note("merger stop with mrg_ready low");
+      ready_mode = READY_LOW;
+      wait (mrg_valid === 1'b1);
+      #1.0;
+      waiting = mrg_data;
+      set_stop(DOMAIN_MRG, 1'b1);
+      wait_ack(DOMAIN_MRG, 1'b1, 40 * merger_period);
+      if (mrg_valid !== 1'b1 || mrg_data !== waiting) error("the waiting record changed during the merger stop");
+      wait_frames(5);
+      set_stop(DOMAIN_MRG, 1'b0);
+      wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
+      ready_mode = READY_RANDOM;
 
-    // Merger stopped until the buffer is full, then a core stop
-    wait_frames(20);
-    note("merger stopped until the buffer is full, then a core stop");
-    set_stop(DOMAIN_MRG, 1'b1);
-    wait_ack(DOMAIN_MRG, 1'b1, 40 * merger_period);
-    dense_bin = now_bin() + 2;
-    scene.add_track_set(dense_bin, dense_bin + 80, 8.0, -0.8, 0.8, 1.5, 100, 3);
-    wait_beat(0, dense_bin + 110, 0);
-    stop_frame = link_frame[0] + 1;
-    wait_beat(0, stop_frame, 8);
-    set_stop(DOMAIN_CORE, 1'b1);
-    wait_ack(DOMAIN_CORE, 1'b1, 200 * core_period);
-    resume_frame = stop_frame + 4;
-    wait_beat(0, resume_frame, 6);
-    set_stop(DOMAIN_CORE, 1'b0);
-    wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
-    expected_restarts++;
-    board.begin_segment(stop_frame + 3, settings);
-    add_core_outage("core stop with the buffer full", stop_frame, resume_frame, 0);
-    release_bin = now_bin();
-    set_stop(DOMAIN_MRG, 1'b0);
-    wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
-    board.exclude(dense_bin - 5, release_bin + 70);
-    skips_allowed = 1;
-    exact_counts = 0;
-    finish_run();
-    check_status();
-  endtask
+      // Merger stopped until the buffer is full, then a core stop
+      wait_frames(20);
+      note("merger stopped until the buffer is full, then a core stop");
+      set_stop(DOMAIN_MRG, 1'b1);
+      wait_ack(DOMAIN_MRG, 1'b1, 40 * merger_period);
+      dense_bin = now_bin() + 2;
+      scene.add_track_set(dense_bin, dense_bin + 80, 8.0, -0.8, 0.8, 1.5, 100, 3);
+      wait_beat(0, dense_bin + 110, 0);
+      stop_frame = link_frame[0] + 1;
+      wait_beat(0, stop_frame, 8);
+      set_stop(DOMAIN_CORE, 1'b1);
+      wait_ack(DOMAIN_CORE, 1'b1, 200 * core_period);
+      resume_frame = stop_frame + 4;
+      wait_beat(0, resume_frame, 6);
+      set_stop(DOMAIN_CORE, 1'b0);
+      wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
+      expected_restarts++;
+      board.begin_segment(stop_frame + 3, settings);
+      add_core_outage("core stop with the buffer full", stop_frame, resume_frame, 0);
+      release_bin = now_bin();
+      set_stop(DOMAIN_MRG, 1'b0);
+      wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
+      board.exclude(dense_bin - 5, release_bin + 70);
+      skips_allowed = 1;
+      exact_counts = 0;
+      finish_run();
+      check_status();
+    endtask
 
-  task automatic run_core_phase();
-    int first_bin;
-    int stop_frame;
-    int resume_frame;
-    int resume_beat;
-    link_jitter_ps = 150;
-    bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-    scene.add_tracks(first_bin, first_bin + 200, 2.0, 0.8, 1.5);
-    ready_mode = READY_RANDOM;
-    ready_percent = 90;
-    wait_beat(0, first_bin + 25, 0);
+    task run_core_phase();
+      int first_bin;
+      int stop_frame;
+      int resume_frame;
+      int resume_beat;
+      link_jitter_ps = 150;
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      scene.add_tracks(first_bin, first_bin + 200, 2.0, 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      wait_beat(0, first_bin + 25, 0);
 
-    // A stop of 1,010 core periods: the phase keeps counting, so frames bind as load_start
-    note("core stop of 1,010 periods");
-    core_stop(0, 1010 * core_period, stop_frame, resume_frame);
-    resume_beat = driven_beat[0];
-    add_core_outage("stop of 1,010 periods", stop_frame, resume_frame, resume_beat >= 3 && resume_beat <= 12);
-    wait_frames(4);
-    check_phases();
+      // A stop of 1,010 core periods: the phase keeps counting, so frames bind as load_start
+      note("core stop of 1,010 periods");
+      core_stop(0, 1010 * core_period, stop_frame, resume_frame);
+      resume_beat = driven_beat[0];
+      add_core_outage("stop of 1,010 periods", stop_frame, resume_frame, resume_beat >= 3 && resume_beat <= 12);
+      wait_frames(4);
+      check_phases();
 
-    // A stop that leaves a stale frame in each FIFO; only frames after the restart count
-    wait_frames(30);
-    note("core stop with a stale frame in the FIFOs");
-    core_stop(4, 0.0, stop_frame, resume_frame);
-    add_core_outage("stop with a stale frame", stop_frame, resume_frame, 1);
-    dropped_minimum[0] = 1;
-    dropped_minimum[1] = 1;
-    finish_run();
-    check_status();
-  endtask
+      // A stop that leaves a stale frame in each FIFO; only frames after the restart count
+      wait_frames(30);
+      note("core stop with a stale frame in the FIFOs");
+      core_stop(4, 0.0, stop_frame, resume_frame);
+      add_core_outage("stop with a stale frame", stop_frame, resume_frame, 1);
+      dropped_minimum[0] = 1;
+      dropped_minimum[1] = 1;
+      finish_run();
+      check_status();
+    endtask
+
+  endclass
+
+  ctf_sequences sequences;
 
   // Run selection
   initial begin
@@ -1941,9 +1947,9 @@ module ctf_tb;
     pass_errors = 0;
     pass_sent[0] = '0;
     pass_sent[1] = '0;
-    pt_in_data = '0;
-    pt_in_ctrl = '0;
-    mrg_ready = 1'b0;
+    pt_in_data <= '0;
+    pt_in_ctrl <= '0;
+    mrg_ready <= 1'b0;
     stop_req_core = 1'b0;
     stop_req_fe0 = 1'b0;
     stop_req_fe1 = 1'b0;
@@ -1956,7 +1962,8 @@ module ctf_tb;
     rst_fe1_n = 1'b0;
     rst_mrg_n = 1'b0;
     settings = new();
-    core_defaults();
+    sequences = new();
+    sequences.core_defaults();
     scene = new(1400, random);
     scene.dead[ROWS_PER_GROUP - 1][DEAD_PAD] = 1;
     scene.dead[ROWS - 1][DEAD_PAD] = 1;
@@ -1966,7 +1973,7 @@ module ctf_tb;
     watchdog_ns = 600000.0;
     if (test == "overflow") watchdog_ns = 900000.0;
     note($sformatf("run %s, seed %0d, core period %0.3f ns", test, seed, core_period));
-    start_clocks();
+    sequences.start_clocks();
     fork
       begin
         #(watchdog_ns);
@@ -1976,18 +1983,18 @@ module ctf_tb;
       end
     join_none
     case (test)
-      "workload": run_workload(0);
-      "wide": run_workload(1);
-      "stop_restart": run_stop_restart();
-      "reset_alone": run_reset_alone();
-      "reset_min": run_reset_min();
-      "reset_stopped": run_reset_stopped();
-      "link_loss": run_link_loss();
-      "config": run_config();
-      "asym": run_asym();
-      "overflow": run_overflow();
-      "stop_all": run_stop_all();
-      "core_phase": run_core_phase();
+      "workload": sequences.run_workload(0);
+      "wide": sequences.run_workload(1);
+      "stop_restart": sequences.run_stop_restart();
+      "reset_alone": sequences.run_reset_alone();
+      "reset_min": sequences.run_reset_min();
+      "reset_stopped": sequences.run_reset_stopped();
+      "link_loss": sequences.run_link_loss();
+      "config": sequences.run_config();
+      "asym": sequences.run_asym();
+      "overflow": sequences.run_overflow();
+      "stop_all": sequences.run_stop_all();
+      "core_phase": sequences.run_core_phase();
       default: error($sformatf("no run named %s", test));
     endcase
     note($sformatf("%0d records taken, %0d errors, %0.0f core cycles", records_taken, errors, $realtime / core_period));

@@ -24,7 +24,7 @@ mkdir -p "$work"
 if [ "${SKIP_BUILD:-0}" != 1 ]; then
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
     -DFUNCTIONAL -DUNIT_DELAY=#0 -O1 --x-initial unique --x-assign unique \
-    --build-jobs "$threads" --top-module ctf_tb -Itb -y rtl --Mdir "$work/obj" -o bench \
+    --build-jobs "$threads" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module ctf_tb -Itb -y rtl --Mdir "$work/obj" -o bench \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $(sources) > "$work/build.log" 2>&1 \
     || { tail -30 "$work/build.log"; exit 1; }
 fi
