@@ -49,3 +49,8 @@ stage must replace.
 
 Not run: clock trees, hold repair at the fast corner, routing, extraction and
 the whole sign-off.
+
+The early sign-off on this DEF (11 minutes) passed lock, tap placement, sdc
+(24 of 24) and constrained (19 of 19). Exceptions failed only on the two
+scan-port bounds of the functional mode, which match no path until the
+chains are stitched; that item stands in the pending list.
