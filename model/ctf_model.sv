@@ -235,24 +235,24 @@ package ctf_model;
 
   // Register map: which addresses exist and which take writes
   function automatic bit core_register_exists(int address);
-    if (address inside {16'h0000, [16'h0010:16'h0015], [16'h0020:16'h0028]}) return 1;
-    if (address inside {[16'h0030:16'h0037], [16'h0040:16'h0046], [16'h0048:16'h004E]}) return 1;
-    if (address inside {[16'h0050:16'h0056], [16'h0058:16'h005E]}) return 1;
+    if (address inside {32'h0000, [32'h0010:32'h0015], [32'h0020:32'h0028]}) return 1;
+    if (address inside {[32'h0030:32'h0037], [32'h0040:32'h0046], [32'h0048:32'h004E]}) return 1;
+    if (address inside {[32'h0050:32'h0056], [32'h0058:32'h005E]}) return 1;
     return 0;
   endfunction
 
   function automatic bit core_register_writable(int address);
-    return address inside {[16'h0010:16'h0015]};
+    return address inside {[32'h0010:32'h0015]};
   endfunction
 
   function automatic int group_of_address(int address);
-    if (address >= 16'h1000 && address <= 16'h1083) return 0;
-    if (address >= 16'h1100 && address <= 16'h1183) return 1;
+    if (address >= 32'h1000 && address <= 32'h1083) return 0;
+    if (address >= 32'h1100 && address <= 32'h1183) return 1;
     return -1;
   endfunction
 
   function automatic bit group_register_writable(int address);
-    return (address & 16'h00FF) <= 16'h0080;
+    return (address & 32'h00FF) <= 32'h0080;
   endfunction
 
   function automatic int signed_field(int value, int width);
@@ -266,17 +266,17 @@ package ctf_model;
     int low;
     int high;
     case (address)
-      16'h0011: begin
+      32'h0011: begin
         low = signed_field(int'(data[4:0]), 5);
         high = signed_field(int'(data[12:8]), 5);
         return low <= high;
       end
-      16'h0012: begin
+      32'h0012: begin
         low = signed_field(int'(data[2:0]), 3);
         high = signed_field(int'(data[10:8]), 3);
         return low >= -2 && high <= 2 && low <= high;
       end
-      16'h0013: return data[3:0] >= 2 && data[3:0] <= 8;
+      32'h0013: return data[3:0] >= 2 && data[3:0] <= 8;
       default: return 1;
     endcase
   endfunction
@@ -373,7 +373,7 @@ package ctf_model;
       return moment < 0 ? -magnitude : magnitude;
     endfunction
 
-    // Bin t of a row has clusters only when bin_count t - 1, t and t + 1 are all non-empty
+    // Bin t of a row has clusters only when bins t - 1, t and t + 1 are all non-empty
     function void find_clusters();
       for (int row = 0; row < ROWS; row++) begin
         clusters[row].clear();

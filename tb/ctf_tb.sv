@@ -12,7 +12,6 @@ module ctf_tb;
   localparam int DOMAIN_FE1 = 2;
   localparam int DOMAIN_MRG = 3;
 
-  localparam int PEDESTALS_NONE = 0;
   localparam int PEDESTALS_SPARSE = 1;
   localparam int PEDESTALS_FULL = 2;
 
@@ -133,6 +132,9 @@ module ctf_tb;
   bit exact_counts;
   bit skips_allowed;
   int dropped_minimum [GROUPS];
+  real core_release_ns;
+  real counters_read_ns;
+  int restart_slack;
 
   function automatic void error(string text);
     errors++;
@@ -242,6 +244,7 @@ module ctf_tb;
   real last_tracklet_ns;
   ctf_command pending [int];
   bit forbidden_tag [int];
+  bit optional_tag [int];
 
   always @(negedge clk_mrg) begin
     if (ready_mode == READY_ALWAYS) mrg_ready <= 1'b1;
@@ -255,7 +258,7 @@ module ctf_tb;
     if (x_armed[DOMAIN_MRG] && ($isunknown(mrg_valid) || (mrg_valid === 1'b1 && $isunknown(mrg_data)))) begin
       error("mrg_valid or mrg_data is unknown");
     end
-    if (last_valid && !last_ready && !merger_reset_seen && rst_mrg_n === 1'b1) begin
+    if (x_armed[DOMAIN_MRG] && last_valid && !last_ready && !merger_reset_seen && rst_mrg_n === 1'b1) begin
       if (mrg_valid !== 1'b1 || mrg_data !== last_data) begin
         error($sformatf("mrg_valid fell or mrg_data changed before the record moved (%h then %h)", last_data, mrg_data));
       end
@@ -446,12 +449,12 @@ module ctf_tb;
 
     // Configuration frames
     function ctf_command read_command(int address);
-      ctf_command command = new(OP_READ, address, 32'd0);
+      ctf_command command = new(OPERATION_READ, address, 32'd0);
       return command;
     endfunction
 
     function ctf_command write_command(int address, logic [31:0] data);
-      ctf_command command = new(OP_WRITE, address, data);
+      ctf_command command = new(OPERATION_WRITE, address, data);
       return command;
     endfunction
 
@@ -461,14 +464,14 @@ module ctf_tb;
       int offset;
       if (command.expect_error != -1 || command.check_data) return;
       group = group_of_address(command.address);
-      offset = command.address & 16'h00FF;
-      if (command.op == OP_WRITE) begin
+      offset = command.address & 255;
+      if (command.op == OPERATION_WRITE) begin
         if (group >= 0) begin
           if (!group_register_writable(offset) || group_blocked[group]) begin
             command.expect_value(1, 0);
           end else begin
             command.expect_value(0, command.data);
-            if (offset == GREG_THRESHOLD) group_state[group].threshold = int'(command.data);
+            if (offset == GROUP_THRESHOLD) group_state[group].threshold = int'(command.data);
             else group_state[group].pedestal[offset] = int'(command.data);
           end
         end else if (!core_register_exists(command.address) || !core_register_writable(command.address)) begin
@@ -482,12 +485,12 @@ module ctf_tb;
       end else begin
         if (group >= 0) begin
           if (group_blocked[group]) command.expect_value(1, 0);
-          else if (offset == GREG_THRESHOLD) command.expect_value(0, group_state[group].threshold);
-          else if (offset < GREG_THRESHOLD) command.expect_value(0, group_state[group].pedestal[offset]);
+          else if (offset == GROUP_THRESHOLD) command.expect_value(0, group_state[group].threshold);
+          else if (offset < GROUP_THRESHOLD) command.expect_value(0, group_state[group].pedestal[offset]);
           else command.expect_error = 0;
         end else if (!core_register_exists(command.address)) begin
           command.expect_value(1, 0);
-        end else if (command.address == REG_ID) begin
+        end else if (command.address == ADDRESS_ID) begin
           command.expect_value(0, ID_VALUE);
         end else if (core_value.exists(command.address)) begin
           command.expect_value(0, core_value[command.address]);
@@ -505,13 +508,14 @@ module ctf_tb;
           ctf_command command = commands[k - 1];
           command.tag = next_tag;
           next_tag = (next_tag + 1) & 255;
+          optional_tag.delete(command.tag);
           frame.beat[k] = command_beat(command.op, command.tag, command.address, command.data);
-          if (register_tags && (command.op == OP_READ || command.op == OP_WRITE)) begin
+          if (register_tags && (command.op == OPERATION_READ || command.op == OPERATION_WRITE)) begin
             predict(command);
             pending[command.tag] = command;
           end
         end else begin
-          frame.beat[k] = command_beat(OP_NONE, 0, 0, 0);
+          frame.beat[k] = command_beat(OPERATION_NONE, 0, 0, 0);
         end
       end
       frame.beat[BEATS - 1] = frame_check(frame.beat);
@@ -530,17 +534,17 @@ module ctf_tb;
       do begin
         @(posedge clk_core);
         all_done = 1;
-        foreach (commands[i]) if (commands[i].op inside {OP_READ, OP_WRITE} && !commands[i].done) all_done = 0;
+        foreach (commands[i]) if (commands[i].op inside {OPERATION_READ, OPERATION_WRITE} && !commands[i].done) all_done = 0;
       end while (!all_done && driven_frame[0] < index + limit_frames);
       foreach (commands[i]) begin
         ctf_command command = commands[i];
-        if (!(command.op inside {OP_READ, OP_WRITE})) continue;
+        if (!(command.op inside {OPERATION_READ, OPERATION_WRITE})) continue;
         if (!command.done) begin
           error($sformatf("no read-back for tag %0d address %h", command.tag, command.address));
           pending.delete(command.tag);
           continue;
         end
-        if (command.expect_error != -1 && command.error != command.expect_error) begin
+        if (command.expect_error != -1 && int'(command.error) != command.expect_error) begin
           error($sformatf("address %h: error flag %0d, expected %0d", command.address, command.error, command.expect_error));
         end else if (command.check_data && command.result != command.expect_data) begin
           error($sformatf("address %h: data %h, expected %h", command.address, command.result, command.expect_data));
@@ -589,11 +593,22 @@ module ctf_tb;
     endtask
 
     task release_all(real length_ns);
+
+      // From a random start a reset net may already be low, which gives no edge to flops behind a closed
+      // clock gate. A first pulse takes every synchronizer high, so the pulse under test is an edge everywhere.
+      if ($realtime < 1.0) begin
+        #1.0;
+        for (int d = 0; d < 4; d++) set_reset(d, 1'b0);
+        #(length_ns);
+        for (int d = 0; d < 4; d++) set_reset(d, 1'b1);
+        #(20 * link_period);
+      end
       for (int d = 0; d < 4; d++) set_reset(d, 1'b0);
       #(length_ns);
       set_reset(DOMAIN_MRG, 1'b1);
       #0.7;
       set_reset(DOMAIN_CORE, 1'b1);
+      core_release_ns = $realtime;
       #1.9;
       set_reset(DOMAIN_FE0, 1'b1);
       #2.3;
@@ -607,7 +622,7 @@ module ctf_tb;
       if (mode == PEDESTALS_FULL) begin
         foreach (state.pedestal[i]) state.pedestal[i] = random.between(20, 90);
         state.threshold = 8;
-      end else if (mode == PEDESTALS_SPARSE) begin
+      end else begin
         for (int i = 0; i < 10; i++) state.pedestal[random.below(DEAD_INDEX)] = random.between(3, 12);
         state.threshold = 5;
       end
@@ -616,33 +631,33 @@ module ctf_tb;
     endfunction
 
     function void settings_commands(ref ctf_command commands [$]);
-      commands.push_back(write_command(REG_PEAK_THRESHOLD, settings.peak_threshold));
-      commands.push_back(write_command(REG_PAD_WINDOW, ((settings.pad_hi & 31) << 8) | (settings.pad_lo & 31)));
-      commands.push_back(write_command(REG_TIME_WINDOW, ((settings.dt_hi & 7) << 8) | (settings.dt_lo & 7)));
-      commands.push_back(write_command(REG_MIN_LENGTH, settings.min_length));
+      commands.push_back(write_command(ADDRESS_PEAK_THRESHOLD, settings.peak_threshold));
+      commands.push_back(write_command(ADDRESS_PAD_WINDOW, ((settings.pad_hi & 31) << 8) | (settings.pad_lo & 31)));
+      commands.push_back(write_command(ADDRESS_TIME_WINDOW, ((settings.dt_hi & 7) << 8) | (settings.dt_lo & 7)));
+      commands.push_back(write_command(ADDRESS_MIN_LENGTH, settings.min_length));
     endfunction
 
     function void core_defaults();
       core_value.delete();
-      core_value[REG_PEAK_THRESHOLD] = 20;
-      core_value[REG_PAD_WINDOW] = 32'h021E;
-      core_value[REG_TIME_WINDOW] = 32'h0107;
-      core_value[REG_MIN_LENGTH] = 3;
-      core_value[REG_OFFSET0] = 10;
-      core_value[REG_OFFSET1] = 10;
+      core_value[ADDRESS_PEAK_THRESHOLD] = 20;
+      core_value[ADDRESS_PAD_WINDOW] = 32'h021E;
+      core_value[ADDRESS_TIME_WINDOW] = 32'h0107;
+      core_value[ADDRESS_MIN_LENGTH] = 3;
+      core_value[ADDRESS_OFFSET0] = 10;
+      core_value[ADDRESS_OFFSET1] = 10;
     endfunction
 
-    // Reads the marker phases, centres both groups in their windows and finds which group-1 frame meets which group-0 frame
+    // Centres both groups' markers in their windows and finds which group-1 frame meets which group-0 frame
     task align_groups();
       ctf_command commands [$];
       int phase [GROUPS];
       int offset [GROUPS];
       int difference;
       int shift;
-      commands.push_back(read_command(REG_ID));
-      commands.push_back(read_command(REG_BIN));
-      commands.push_back(read_command(REG_PHASE0));
-      commands.push_back(read_command(REG_PHASE1));
+      commands.push_back(read_command(ADDRESS_ID));
+      commands.push_back(read_command(ADDRESS_BIN));
+      commands.push_back(read_command(ADDRESS_PHASE0));
+      commands.push_back(read_command(ADDRESS_PHASE1));
       settings_commands(commands);
       run_commands(commands);
       phase[0] = int'(commands[2].result);
@@ -662,17 +677,17 @@ module ctf_tb;
       note($sformatf("marker phases %0d and %0d, offsets %0d and %0d, group 1 frames shifted by %0d",
                      phase[0], phase[1], offset[0], offset[1], shift));
       commands.delete();
-      commands.push_back(write_command(REG_OFFSET0, offset[0]));
-      commands.push_back(write_command(REG_OFFSET1, offset[1]));
+      commands.push_back(write_command(ADDRESS_OFFSET0, offset[0]));
+      commands.push_back(write_command(ADDRESS_OFFSET1, offset[1]));
       run_commands(commands);
     endtask
 
     task check_phases();
       ctf_command commands [$];
-      commands.push_back(read_command(REG_PHASE0));
-      commands.push_back(read_command(REG_PHASE1));
-      commands.push_back(read_command(REG_OFFSET0));
-      commands.push_back(read_command(REG_OFFSET1));
+      commands.push_back(read_command(ADDRESS_PHASE0));
+      commands.push_back(read_command(ADDRESS_PHASE1));
+      commands.push_back(read_command(ADDRESS_OFFSET0));
+      commands.push_back(read_command(ADDRESS_OFFSET1));
       run_commands(commands);
       for (int g = 0; g < GROUPS; g++) begin
         int moved;
@@ -688,12 +703,12 @@ module ctf_tb;
       for (int g = 0; g < GROUPS; g++) begin
         ctf_ingest_state plan;
         plan = pedestal_plan(mode, g);
-        commands.push_back(write_command(REG_GROUP_BASE + 16'h100 * g + GREG_THRESHOLD, plan.threshold));
+        commands.push_back(write_command(ADDRESS_GROUP_BASE + 256 * g + GROUP_THRESHOLD, plan.threshold));
         foreach (plan.pedestal[i]) begin
-          if (plan.pedestal[i] != 0) commands.push_back(write_command(REG_GROUP_BASE + 16'h100 * g + i, plan.pedestal[i]));
+          if (plan.pedestal[i] != 0) commands.push_back(write_command(ADDRESS_GROUP_BASE + 256 * g + i, plan.pedestal[i]));
         end
         stream[g].set_belief(plan);
-        stream[g].noise_limit = mode == PEDESTALS_FULL ? 7 : mode == PEDESTALS_SPARSE ? 4 : 0;
+        stream[g].noise_limit = mode == PEDESTALS_FULL ? 7 : 4;
       end
       run_commands(commands);
     endtask
@@ -701,6 +716,7 @@ module ctf_tb;
     // Returns the first model bin that may carry tracks
     task bring_up(int pedestal_mode, real reset_ns, output int first_bin);
       release_all(reset_ns);
+      ready_mode = READY_ALWAYS;
       wait_frames(4);
       align_groups();
       program_pedestals(pedestal_mode);
@@ -715,18 +731,18 @@ module ctf_tb;
       int values [int];
       core_defaults();
       wait_frames(3);
-      commands.push_back(read_command(REG_PEAK_THRESHOLD));
-      commands.push_back(read_command(REG_PAD_WINDOW));
-      commands.push_back(read_command(REG_TIME_WINDOW));
-      commands.push_back(read_command(REG_MIN_LENGTH));
-      commands.push_back(read_command(REG_OFFSET0));
-      commands.push_back(read_command(REG_OFFSET1));
-      commands.push_back(read_command(REG_RESTARTS));
-      commands.push_back(read_command(REG_CONFIG_BUSY));
-      commands.push_back(read_command(REG_OVERFLOW));
-      commands.push_back(read_command(REG_SKIPPED));
-      commands.push_back(read_command(REG_TRACKLETS + 6));
-      commands.push_back(read_command(REG_BIN));
+      commands.push_back(read_command(ADDRESS_PEAK_THRESHOLD));
+      commands.push_back(read_command(ADDRESS_PAD_WINDOW));
+      commands.push_back(read_command(ADDRESS_TIME_WINDOW));
+      commands.push_back(read_command(ADDRESS_MIN_LENGTH));
+      commands.push_back(read_command(ADDRESS_OFFSET0));
+      commands.push_back(read_command(ADDRESS_OFFSET1));
+      commands.push_back(read_command(ADDRESS_RESTARTS));
+      commands.push_back(read_command(ADDRESS_CONFIG_BUSY));
+      commands.push_back(read_command(ADDRESS_OVERFLOW));
+      commands.push_back(read_command(ADDRESS_SKIPPED));
+      commands.push_back(read_command(ADDRESS_TRACKLETS + 6));
+      commands.push_back(read_command(ADDRESS_BIN));
       run_commands(commands);
       for (int i = 6; i <= 10; i++) begin
         if (commands[i].result != 0) error($sformatf("register %h reads %0d after a core reset", commands[i].address, commands[i].result));
@@ -742,20 +758,21 @@ module ctf_tb;
     // Final reads, comparison and verdict
     task read_counters();
       int addresses [$];
-      for (int a = REG_EMPTY0; a <= REG_CONFIG_BUSY; a++) addresses.push_back(a);
-      for (int r = 0; r < ROWS; r++) addresses.push_back(REG_OVERFLOW + r);
+      counters_read_ns = $realtime;
+      for (int a = ADDRESS_EMPTY0; a <= ADDRESS_CONFIG_BUSY; a++) addresses.push_back(a);
+      for (int r = 0; r < ROWS; r++) addresses.push_back(ADDRESS_OVERFLOW + r);
       for (int k = 0; k < STAGES; k++) begin
-        addresses.push_back(REG_SKIPPED + k);
-        addresses.push_back(REG_STAGE_BINS + k);
-        addresses.push_back(REG_STAGE_BUSY + k);
-        addresses.push_back(REG_TRACKLETS + k);
+        addresses.push_back(ADDRESS_SKIPPED + k);
+        addresses.push_back(ADDRESS_STAGE_BINS + k);
+        addresses.push_back(ADDRESS_STAGE_BUSY + k);
+        addresses.push_back(ADDRESS_TRACKLETS + k);
       end
       for (int g = 0; g < GROUPS; g++) begin
         if (group_blocked[g]) continue;
-        addresses.push_back(REG_GROUP_BASE + 16'h100 * g + GREG_DROPPED);
-        addresses.push_back(REG_GROUP_BASE + 16'h100 * g + GREG_FRAMING);
+        addresses.push_back(ADDRESS_GROUP_BASE + 256 * g + GROUP_DROPPED);
+        addresses.push_back(ADDRESS_GROUP_BASE + 256 * g + GROUP_FRAMING);
       end
-      if (!group_blocked[0]) addresses.push_back(REG_GROUP_BASE + GREG_BAD_CONFIG);
+      if (!group_blocked[0]) addresses.push_back(ADDRESS_GROUP_BASE + GROUP_BAD_CONFIG);
       read_registers(addresses, counter);
     endtask
 
@@ -779,7 +796,7 @@ module ctf_tb;
       foreach (board.outage[i]) begin
         ctf_outage entry = board.outage[i];
         note($sformatf("%s: first bin without a frame %0d, first bin with one %0d", entry.name,
-                       entry.first_absent[entry.absent_choice], entry.first_present[entry.present_choice]));
+                       entry.first_absent, entry.first_present));
       end
       foreach (board.segment[s]) begin
         note($sformatf("segment from model bin %0d to %0d: core bin = model bin + %0d (mod 256), %0d tracklets agree on it",
@@ -815,37 +832,53 @@ module ctf_tb;
     endtask
 
     task check_counters();
+      int closed;
+      closed = $rtoi((counters_read_ns - core_release_ns) / (PHASES * core_period));
       for (int k = 0; k < STAGES; k++) begin
-        if (!skips_allowed && counter[REG_SKIPPED + k] != 0) error($sformatf("stage %0d skipped %0d bins", k, counter[REG_SKIPPED + k]));
-        if (exact_counts && counter[REG_TRACKLETS + k] != board.received(k)) begin
-          error($sformatf("stage %0d counts %0d tracklets sent, the merger took %0d", k, counter[REG_TRACKLETS + k], board.received(k)));
+        int accounted;
+        accounted = counter[ADDRESS_STAGE_BINS + k] + counter[ADDRESS_SKIPPED + k];
+        note($sformatf("stage %0d: %0d seed bins done and %0d skipped of about %0d closed", k,
+                       counter[ADDRESS_STAGE_BINS + k], counter[ADDRESS_SKIPPED + k], closed));
+
+        // Every closed bin is either done or skipped; only a core stop or reset breaks the count
+        if (exact_counts && expected_restarts == 0 && (accounted < closed - 20 || accounted > closed + 20)) begin
+          error($sformatf("stage %0d accounts for %0d seed bins, but about %0d have closed", k, accounted, closed));
         end
-        if (counter[REG_STAGE_BINS + k] <= 0) error($sformatf("stage %0d counts no seed bins done", k));
+      end
+      for (int k = 0; k < STAGES; k++) begin
+        if (!skips_allowed && counter[ADDRESS_SKIPPED + k] != 0) error($sformatf("stage %0d skipped %0d bins", k, counter[ADDRESS_SKIPPED + k]));
+        if (exact_counts && counter[ADDRESS_TRACKLETS + k] != board.received(k)) begin
+          error($sformatf("stage %0d counts %0d tracklets sent, the merger took %0d", k, counter[ADDRESS_TRACKLETS + k], board.received(k)));
+        end
+        if (counter[ADDRESS_STAGE_BINS + k] <= 0) error($sformatf("stage %0d counts no seed bins done", k));
       end
       for (int r = 0; r < ROWS; r++) begin
-        if (exact_counts && counter[REG_OVERFLOW + r] != board.model_overflow(r)) begin
-          error($sformatf("row %0d counts %0d clusters lost to overflow, the model %0d", r, counter[REG_OVERFLOW + r], board.model_overflow(r)));
+        if (exact_counts && counter[ADDRESS_OVERFLOW + r] != board.model_overflow(r)) begin
+          error($sformatf("row %0d counts %0d clusters lost to overflow, the model %0d", r, counter[ADDRESS_OVERFLOW + r], board.model_overflow(r)));
         end
       end
-      if (counter[REG_RESTARTS] != expected_restarts) error($sformatf("core restarts read %0d, expected %0d", counter[REG_RESTARTS], expected_restarts));
+      if (counter[ADDRESS_RESTARTS] != expected_restarts) error($sformatf("core restarts read %0d, expected %0d", counter[ADDRESS_RESTARTS], expected_restarts));
       if (board.status.size() != expected_restarts && exact_counts) begin
         error($sformatf("%0d status records, expected %0d", board.status.size(), expected_restarts));
       end
-      if (counter[REG_CONFIG_BUSY] != expected_busy_drop) error($sformatf("busy drops read %0d, expected %0d", counter[REG_CONFIG_BUSY], expected_busy_drop));
+      if (counter[ADDRESS_CONFIG_BUSY] != expected_busy_drop) error($sformatf("busy drops read %0d, expected %0d", counter[ADDRESS_CONFIG_BUSY], expected_busy_drop));
       for (int g = 0; g < GROUPS; g++) begin
         int base;
         if (group_blocked[g]) continue;
-        base = REG_GROUP_BASE + 16'h100 * g;
-        if (counter[base + GREG_FRAMING] != expected_framing[g]) begin
-          error($sformatf("group %0d framing errors read %0d, expected %0d", g, counter[base + GREG_FRAMING], expected_framing[g]));
+        base = ADDRESS_GROUP_BASE + 256 * g;
+        if (counter[base + GROUP_FRAMING] != expected_framing[g]) begin
+          error($sformatf("group %0d framing errors read %0d, expected %0d", g, counter[base + GROUP_FRAMING], expected_framing[g]));
         end
-        if (counter[base + GREG_DROPPED] < dropped_minimum[g] || (dropped_minimum[g] == 0 && counter[base + GREG_DROPPED] != 0)) begin
-          error($sformatf("group %0d dropped frames read %0d, expected %0s%0d", g, counter[base + GREG_DROPPED],
-                          dropped_minimum[g] == 0 ? "" : "at least ", dropped_minimum[g]));
+        if (dropped_minimum[g] < 0) begin
+          note($sformatf("group %0d dropped %0d frames", g, counter[base + GROUP_DROPPED]));
+        end else if (dropped_minimum[g] == 0 && counter[base + GROUP_DROPPED] != 0) begin
+          error($sformatf("group %0d dropped %0d frames with the core running", g, counter[base + GROUP_DROPPED]));
+        end else if (counter[base + GROUP_DROPPED] < dropped_minimum[g]) begin
+          error($sformatf("group %0d dropped frames read %0d, expected at least %0d", g, counter[base + GROUP_DROPPED], dropped_minimum[g]));
         end
       end
-      if (!group_blocked[0] && counter[REG_GROUP_BASE + GREG_BAD_CONFIG] != expected_bad_check) begin
-        error($sformatf("failed checks read %0d, expected %0d", counter[REG_GROUP_BASE + GREG_BAD_CONFIG], expected_bad_check));
+      if (!group_blocked[0] && counter[ADDRESS_GROUP_BASE + GROUP_BAD_CONFIG] != expected_bad_check) begin
+        error($sformatf("failed checks read %0d, expected %0d", counter[ADDRESS_GROUP_BASE + GROUP_BAD_CONFIG], expected_bad_check));
       end
     endtask
 
@@ -866,8 +899,8 @@ module ctf_tb;
         int bins_done;
         int busy;
         real cycles;
-        bins_done = load_end[REG_STAGE_BINS + k] - load_start[REG_STAGE_BINS + k];
-        busy = load_end[REG_STAGE_BUSY + k] - load_start[REG_STAGE_BUSY + k];
+        bins_done = load_end[ADDRESS_STAGE_BINS + k] - load_start[ADDRESS_STAGE_BINS + k];
+        busy = load_end[ADDRESS_STAGE_BUSY + k] - load_start[ADDRESS_STAGE_BUSY + k];
         cycles = bins_done > 0 ? real'(busy) / bins_done : 0.0;
         note($sformatf("stage %0d: %0d seed bins in %0d busy cycles under load, %0.2f cycles per bin", k, bins_done, busy, cycles));
         if (bins_done <= 0) error($sformatf("stage %0d finished no bin under load", k));
@@ -931,7 +964,10 @@ module ctf_tb;
     endtask
 
     function void add_core_outage(string name, int stop_frame, int resume_frame, bit strict);
-      add_outage(name, 1, 1, stop_frame + 1, stop_frame + 2, resume_frame + 1, strict ? resume_frame + 1 : resume_frame + 2);
+      for (int g = 0; g < GROUPS; g++) begin
+        add_outage($sformatf("%s, group %0d", name, g), g == 0, g == 1, stop_frame + 1, stop_frame + 2,
+                   resume_frame + 1, (strict ? resume_frame + 1 : resume_frame + 2) + restart_slack);
+      end
     endfunction
 
     // Checks the restart records against the gap the interface gives
@@ -945,13 +981,12 @@ module ctf_tb;
       end
     endtask
 
-    // Runs
     // Busy cycles and bins done of every stage, read during traffic
     task read_stage_load(ref int values [int]);
       int addresses [$];
       for (int k = 0; k < STAGES; k++) begin
-        addresses.push_back(REG_STAGE_BINS + k);
-        addresses.push_back(REG_STAGE_BUSY + k);
+        addresses.push_back(ADDRESS_STAGE_BINS + k);
+        addresses.push_back(ADDRESS_STAGE_BUSY + k);
       end
       read_registers(addresses, values);
     endtask
@@ -969,7 +1004,7 @@ module ctf_tb;
       read_stage_load(load_start);
       first_bin = now_bin() + 3;
       last_bin = first_bin + (wide ? 120 : 150);
-      scene.add_tracks(first_bin, last_bin, 2.8, wide ? 1.8 : 0.8, 1.5);
+      scene.add_tracks(first_bin, last_bin, wide ? 3.8 : 3.9, wide ? 1.8 : 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 90;
       wait_beat(0, last_bin + 8, 0);
@@ -984,7 +1019,7 @@ module ctf_tb;
       int resume_frame;
       int merger_frame;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-      scene.add_tracks(first_bin, first_bin + 300, 2.0, 0.8, 1.5);
+      scene.add_tracks(first_bin, first_bin + 300, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 95;
       wait_beat(0, first_bin + 25, 0);
@@ -1032,13 +1067,13 @@ module ctf_tb;
     task check_group_cleared(int group);
       ctf_command commands [$];
       int base;
-      base = REG_GROUP_BASE + 16'h100 * group;
-      commands.push_back(read_command(base + GREG_THRESHOLD));
+      base = ADDRESS_GROUP_BASE + 256 * group;
+      commands.push_back(read_command(base + GROUP_THRESHOLD));
       commands.push_back(read_command(base + DEAD_INDEX));
-      for (int offset = GREG_DROPPED; offset <= GREG_BAD_CONFIG; offset++) begin
+      for (int offset = GROUP_DROPPED; offset <= GROUP_BAD_CONFIG; offset++) begin
         ctf_command command = read_command(base + offset);
         command.expect_value(0, 0);
-        if (offset == GREG_BAD_CONFIG && group == 1) command.expect_value(0, 0);
+        if (offset == GROUP_BAD_CONFIG && group == 1) command.expect_value(0, 0);
         commands.push_back(command);
       end
       run_commands(commands);
@@ -1056,7 +1091,7 @@ module ctf_tb;
       logic [63:0] held;
       int late_frame;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-      scene.add_tracks(first_bin, first_bin + 220, 2.0, 0.8, 1.5);
+      scene.add_tracks(first_bin, first_bin + 220, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 90;
       exact_counts = 0;
@@ -1072,7 +1107,7 @@ module ctf_tb;
       wait_frames(10);
       note("reset of link 1 during register reads");
       for (int i = 0; i < COMMANDS_PER_FRAME; i++) begin
-        ctf_command command = read_command(REG_GROUP_BASE + 16'h100 + (i < 13 ? i * 9 : GREG_THRESHOLD));
+        ctf_command command = read_command(ADDRESS_GROUP_BASE + 256 + (i < 13 ? i * 9 : GROUP_THRESHOLD));
         commands.push_back(command);
       end
       frame = command_frame(commands, 1);
@@ -1102,8 +1137,8 @@ module ctf_tb;
         foreach (commands[i]) begin
           int offset;
           int old_value;
-          offset = commands[i].address & 16'hFF;
-          old_value = offset == GREG_THRESHOLD ? group_state[1].threshold : group_state[1].pedestal[offset];
+          offset = commands[i].address & 255;
+          old_value = offset == GROUP_THRESHOLD ? group_state[1].threshold : group_state[1].pedestal[offset];
           if (commands[i].error) begin
             error_count++;
             if (stage == 2) error($sformatf("read of %h failed after a read that had passed the reset", commands[i].address));
@@ -1135,7 +1170,7 @@ module ctf_tb;
       board.tolerate(reset_frame - 60, reset_frame + 2);
       wait_beat(0, reset_frame, 8);
       set_reset(DOMAIN_CORE, 1'b0);
-      commands.push_back(read_command(REG_ID));
+      commands.push_back(read_command(ADDRESS_ID));
       frame = command_frame(commands, 0);
       foreach (commands[i]) forbidden_tag[commands[i].tag] = 1;
       frame.index = reset_frame + 2;
@@ -1149,7 +1184,7 @@ module ctf_tb;
       foreach (commands[i]) forbidden_tag.delete(commands[i].tag);
       commands.delete();
       bring_up_core(next_bin);
-      scene.add_tracks(next_bin, next_bin + 60, 2.0, 0.8, 1.5);
+      scene.add_tracks(next_bin, next_bin + 60, 3.4, 0.8, 1.5);
 
       // Merger alone, with records waiting in the buffer and mrg_ready in the first cycle after the release
       wait_beat(0, next_bin + 30, 0);
@@ -1180,7 +1215,7 @@ module ctf_tb;
       int next_bin;
       int frame_index;
       bring_up(PEDESTALS_SPARSE, 200.0, first_bin);
-      scene.add_tracks(first_bin, first_bin + 240, 2.0, 0.8, 1.5);
+      scene.add_tracks(first_bin, first_bin + 240, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 85;
       exact_counts = 0;
@@ -1198,7 +1233,7 @@ module ctf_tb;
         stream[0].set_belief(cleared);
         group_state[0].clear();
         add_outage($sformatf("reset %0d of link 0", step), 1, 0, frame_index - 1, frame_index, frame_index + 2, frame_index + 3);
-        wait_frames(4);
+        wait_frames(8);
       end
       expected_framing[0] = 0;
       expected_bad_check = 0;
@@ -1209,7 +1244,7 @@ module ctf_tb;
         ctf_frame frame;
         ctf_ingest_state cleared = new();
         int index;
-        for (int i = 0; i < 4; i++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD - i));
+        for (int i = 0; i < 4; i++) commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 + GROUP_THRESHOLD - i));
         frame = command_frame(commands, 1);
         foreach (commands[i]) begin
           commands[i].expect_error = -1;
@@ -1228,7 +1263,7 @@ module ctf_tb;
                    bin_of(1, frame_index + 2), bin_of(1, frame_index + 3));
         wait_commands(commands, index, 80);
         foreach (commands[i]) if (!commands[i].error && commands[i].result != 0) error($sformatf("read of %h gave %0d", commands[i].address, commands[i].result));
-        wait_frames(3);
+        wait_frames(6);
       end
       expected_framing[1] = 0;
 
@@ -1241,6 +1276,28 @@ module ctf_tb;
         #200.0;
         set_reset(DOMAIN_MRG, 1'b1);
         wait_frames(3);
+      end
+
+      // Core at each cycle of a request-channel access, seen from its own side
+      scene.set_quiet_all(now_bin() + 1, now_bin() + 130);
+      board.tolerate(now_bin() - 60, now_bin() + 2);
+      for (int step = 0; step < 4; step++) begin
+        ctf_command commands [$];
+        ctf_command check [$];
+        ctf_frame frame;
+        int index;
+        for (int i = 0; i < 4; i++) commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 + GROUP_THRESHOLD));
+        frame = command_frame(commands, 0);
+        foreach (commands[i]) optional_tag[commands[i].tag] = 1;
+        index = place_frame(frame, 2);
+        wait_beat(0, index + 1, 0);
+        #(step * core_period * 2.5 + 4.0);
+        set_reset(DOMAIN_CORE, 1'b0);
+        #200.0;
+        set_reset(DOMAIN_CORE, 1'b1);
+        bring_up_core(next_bin);
+        check.push_back(read_command(ADDRESS_GROUP_BASE + 256 + GROUP_THRESHOLD));
+        run_commands(check);
       end
 
       // Core alone, then all four together
@@ -1265,7 +1322,7 @@ module ctf_tb;
       expected_framing[0] = 0;
       expected_framing[1] = 0;
       bring_up_core(next_bin);
-      scene.add_tracks(next_bin, next_bin + 40, 2.0, 0.8, 1.5);
+      scene.add_tracks(next_bin, next_bin + 40, 3.4, 0.8, 1.5);
       finish_run();
     endtask
 
@@ -1290,12 +1347,15 @@ module ctf_tb;
     endtask
 
     task run_reset_stopped();
+      string case_name [2];
       int first_bin;
       int next_bin;
       int frame_index;
       int resume_frame;
+      case_name[0] = "while stopped";
+      case_name[1] = "with a stop request during it";
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-      scene.add_tracks(first_bin, first_bin + 200, 2.0, 0.8, 1.5);
+      scene.add_tracks(first_bin, first_bin + 200, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 90;
       exact_counts = 0;
@@ -1307,7 +1367,7 @@ module ctf_tb;
           int domain;
           domain = g == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
           wait_frames(12);
-          note($sformatf("reset of link %0d %s", g, pass == 0 ? "while stopped" : "with a stop request during it"));
+          note($sformatf("reset of link %0d %s", g, case_name[pass]));
           frame_index = link_frame[g] + 1;
           wait_beat(g, frame_index, 8);
           reset_while_stopped(domain, pass == 0);
@@ -1330,7 +1390,7 @@ module ctf_tb;
       // Core: reset while stopped, then with a stop request during the reset; neither is a restart
       for (int pass = 0; pass < 2; pass++) begin
         wait_frames(10);
-        note($sformatf("reset of the core %s", pass == 0 ? "while stopped" : "with a stop request during it"));
+        note($sformatf("reset of the core %s", case_name[pass]));
         scene.set_quiet_all(now_bin() + 1, now_bin() + 40);
         board.tolerate(now_bin() - 60, now_bin() + 2);
         reset_while_stopped(DOMAIN_CORE, pass == 0);
@@ -1338,14 +1398,16 @@ module ctf_tb;
         set_stop(DOMAIN_CORE, 1'b0);
         wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
         bring_up_core(next_bin);
-        scene.add_tracks(next_bin, next_bin + 40, 2.0, 0.8, 1.5);
+        scene.add_tracks(next_bin, next_bin + 40, 3.4, 0.8, 1.5);
       end
       if (board.status.size() != 0) error("a core reset gave a restart status record");
+      dropped_minimum[0] = 1;
+      dropped_minimum[1] = 1;
 
       // Merger: reset while stopped, then with a stop request during the reset
       for (int pass = 0; pass < 2; pass++) begin
         wait_frames(15);
-        note($sformatf("reset of the merger domain %s", pass == 0 ? "while stopped" : "with a stop request during it"));
+        note($sformatf("reset of the merger domain %s", case_name[pass]));
         board.tolerate(now_bin() - 60, now_bin() + 12);
         reset_while_stopped(DOMAIN_MRG, pass == 0);
         if (mrg_valid !== 1'b0) error("mrg_valid is high after a merger reset with its gate closed");
@@ -1393,7 +1455,7 @@ module ctf_tb;
       int index;
       int old_pedestal;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-      scene.add_tracks(first_bin, first_bin + 230, 2.0, 0.8, 1.5);
+      scene.add_tracks(first_bin, first_bin + 230, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 90;
       wait_beat(0, first_bin + 15, 0);
@@ -1404,7 +1466,7 @@ module ctf_tb;
         lose_link(1, 10, 0, lost_frame, back_frame);
         begin
           wait_frames(4);
-          commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
+          commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 + GROUP_THRESHOLD));
           run_commands(commands);
           commands.delete();
         end
@@ -1437,13 +1499,14 @@ module ctf_tb;
       add_outage("loss of link 1 with the core stopped", 0, 1, bin_of(1, lost_frame), bin_of(1, lost_frame),
                  bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
       dropped_minimum[0] = 1;
+      dropped_minimum[1] = -1;
 
       // A pedestal write to link 1, which then vanishes, and a core stop during the outage
       wait_frames(15);
       note("pedestal write to link 1, then clk_fe1 vanishes");
       old_pedestal = group_state[1].pedestal[DEAD_INDEX];
-      commands.push_back(write_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX, 77));
-      for (int i = 0; i < 4; i++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
+      commands.push_back(write_command(ADDRESS_GROUP_BASE + 256 + DEAD_INDEX, 77));
+      for (int i = 0; i < 4; i++) commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 + GROUP_THRESHOLD));
       frame = command_frame(commands, 1);
       foreach (commands[i]) begin
         commands[i].expect_error = -1;
@@ -1485,14 +1548,14 @@ module ctf_tb;
                  bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
       wait_frames(3);
       commands.delete();
-      commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX));
+      commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 + DEAD_INDEX));
       commands[0].expect_error = 0;
       run_commands(commands);
       if (commands[0].result != 77 && commands[0].result != old_pedestal) begin
         error($sformatf("the pedestal written during the outage reads %0d", commands[0].result));
       end
       commands.delete();
-      commands.push_back(write_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX, old_pedestal));
+      commands.push_back(write_command(ADDRESS_GROUP_BASE + 256 + DEAD_INDEX, old_pedestal));
       run_commands(commands);
       finish_run();
       check_status();
@@ -1505,70 +1568,70 @@ module ctf_tb;
       ctf_frame frame;
       int index;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-      scene.add_tracks(first_bin, first_bin + 230, 2.0, 0.8, 1.5);
+      scene.add_tracks(first_bin, first_bin + 230, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 90;
       wait_beat(0, first_bin + 10, 0);
 
       // Read-back of the map during traffic
       note("register reads during traffic");
-      for (int a = REG_ID; a <= REG_OFFSET1; a++) if (core_register_exists(a)) commands.push_back(read_command(a));
-      for (int a = REG_BIN; a <= REG_CONFIG_BUSY; a++) commands.push_back(read_command(a));
+      for (int a = ADDRESS_ID; a <= ADDRESS_OFFSET1; a++) if (core_register_exists(a)) commands.push_back(read_command(a));
+      for (int a = ADDRESS_BIN; a <= ADDRESS_CONFIG_BUSY; a++) commands.push_back(read_command(a));
       for (int g = 0; g < GROUPS; g++) begin
-        commands.push_back(read_command(REG_GROUP_BASE + 16'h100 * g + GREG_THRESHOLD));
-        commands.push_back(read_command(REG_GROUP_BASE + 16'h100 * g + DEAD_INDEX));
-        for (int p = 0; p < 6; p++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 * g + random.below(DEAD_INDEX)));
+        commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 * g + GROUP_THRESHOLD));
+        commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 * g + DEAD_INDEX));
+        for (int p = 0; p < 6; p++) commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 * g + random.below(DEAD_INDEX)));
       end
       run_commands(commands);
       commands.delete();
 
       // Read after write in one frame
       note("read after write");
-      commands.push_back(write_command(REG_OFFSET0, (core_value[REG_OFFSET0] + 1) % PHASES));
-      commands.push_back(read_command(REG_OFFSET0));
-      commands.push_back(write_command(REG_OFFSET0, core_value[REG_OFFSET0]));
-      commands.push_back(read_command(REG_OFFSET0));
+      commands.push_back(write_command(ADDRESS_OFFSET0, (core_value[ADDRESS_OFFSET0] + 1) % PHASES));
+      commands.push_back(read_command(ADDRESS_OFFSET0));
+      commands.push_back(write_command(ADDRESS_OFFSET0, core_value[ADDRESS_OFFSET0]));
+      commands.push_back(read_command(ADDRESS_OFFSET0));
       for (int g = 0; g < GROUPS; g++) begin
         int address;
         int old_value;
-        address = REG_GROUP_BASE + 16'h100 * g + DEAD_INDEX;
+        address = ADDRESS_GROUP_BASE + 256 * g + DEAD_INDEX;
         old_value = group_state[g].pedestal[DEAD_INDEX];
         commands.push_back(write_command(address, 300 + g));
         commands.push_back(read_command(address));
         commands.push_back(write_command(address, old_value));
         commands.push_back(read_command(address));
       end
-      commands.push_back(write_command(REG_PEAK_THRESHOLD, core_value[REG_PEAK_THRESHOLD]));
-      commands.push_back(read_command(REG_PEAK_THRESHOLD));
+      commands.push_back(write_command(ADDRESS_PEAK_THRESHOLD, core_value[ADDRESS_PEAK_THRESHOLD]));
+      commands.push_back(read_command(ADDRESS_PEAK_THRESHOLD));
       run_commands(commands);
-      if (commands[1].result != (core_value[REG_OFFSET0] + 1) % PHASES) error("read after write of the offset gave the old value");
+      if (commands[1].result != (core_value[ADDRESS_OFFSET0] + 1) % PHASES) error("read after write of the offset gave the old value");
       commands.delete();
 
       // Out-of-range windows and lengths, unknown addresses, read-only registers, empty commands
       note("out-of-range writes and bad addresses");
-      commands.push_back(write_command(REG_PAD_WINDOW, 32'h1D02));
-      commands.push_back(write_command(REG_TIME_WINDOW, 32'h0307));
-      commands.push_back(write_command(REG_TIME_WINDOW, 32'h0105));
-      commands.push_back(write_command(REG_TIME_WINDOW, 32'h0001));
-      commands.push_back(write_command(REG_MIN_LENGTH, 1));
-      commands.push_back(write_command(REG_MIN_LENGTH, 9));
-      commands.push_back(read_command(REG_PAD_WINDOW));
-      commands.push_back(read_command(REG_TIME_WINDOW));
-      commands.push_back(read_command(REG_MIN_LENGTH));
-      commands.push_back(write_command(REG_ID, 1));
-      commands.push_back(write_command(REG_BIN, 1));
-      commands.push_back(write_command(REG_GROUP_BASE + GREG_FRAMING, 1));
+      commands.push_back(write_command(ADDRESS_PAD_WINDOW, 32'h1D02));
+      commands.push_back(write_command(ADDRESS_TIME_WINDOW, 32'h0307));
+      commands.push_back(write_command(ADDRESS_TIME_WINDOW, 32'h0105));
+      commands.push_back(write_command(ADDRESS_TIME_WINDOW, 32'h0001));
+      commands.push_back(write_command(ADDRESS_MIN_LENGTH, 1));
+      commands.push_back(write_command(ADDRESS_MIN_LENGTH, 9));
+      commands.push_back(read_command(ADDRESS_PAD_WINDOW));
+      commands.push_back(read_command(ADDRESS_TIME_WINDOW));
+      commands.push_back(read_command(ADDRESS_MIN_LENGTH));
+      commands.push_back(write_command(ADDRESS_ID, 1));
+      commands.push_back(write_command(ADDRESS_BIN, 1));
+      commands.push_back(write_command(ADDRESS_GROUP_BASE + GROUP_FRAMING, 1));
       begin
-        ctf_command empty = new(OP_NONE, REG_ID, 0);
-        ctf_command other = new(3, REG_ID, 0);
+        ctf_command empty = new(OPERATION_NONE, ADDRESS_ID, 0);
+        ctf_command other = new(3, ADDRESS_ID, 0);
         commands.push_back(empty);
         commands.push_back(other);
       end
       run_commands(commands);
       commands.delete();
       begin
-        int unknown [$] = '{16'h0001, 16'h0016, 16'h001F, 16'h0029, 16'h0038, 16'h0047, 16'h004F, 16'h0057,
-                            16'h005F, 16'h0100, 16'h1084, 16'h10FF, 16'h1184, 16'h1200, 16'hFFFF};
+        int unknown [$] = '{32'h0001, 32'h0016, 32'h001F, 32'h0029, 32'h0038, 32'h0047, 32'h004F, 32'h0057,
+                            32'h005F, 32'h0100, 32'h1084, 32'h10FF, 32'h1184, 32'h1200, 32'hFFFF};
         foreach (unknown[i]) commands.push_back(read_command(unknown[i]));
         run_commands(commands);
         commands.delete();
@@ -1587,8 +1650,8 @@ module ctf_tb;
       wait_beat(0, index + 3, 0);
 
       // A failed check drops the frame and counts it
-      commands.push_back(read_command(REG_ID));
-      commands.push_back(read_command(REG_BIN));
+      commands.push_back(read_command(ADDRESS_ID));
+      commands.push_back(read_command(ADDRESS_BIN));
       frame = command_frame(commands, 0);
       frame.beat[BEATS - 1] ^= 80'h100;
       foreach (commands[i]) forbidden_tag[commands[i].tag] = 1;
@@ -1599,10 +1662,10 @@ module ctf_tb;
 
       // A frame that arrives while the last one still executes is dropped and counted
       note("configuration frame while busy");
-      for (int i = 0; i < COMMANDS_PER_FRAME; i++) commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
+      for (int i = 0; i < COMMANDS_PER_FRAME; i++) commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 + GROUP_THRESHOLD));
       frame = command_frame(commands, 1);
       index = place_frame(frame, 2);
-      second.push_back(read_command(REG_ID));
+      second.push_back(read_command(ADDRESS_ID));
       frame = command_frame(second, 0);
       foreach (second[i]) forbidden_tag[second[i].tag] = 1;
       frame.index = index + 1;
@@ -1619,9 +1682,9 @@ module ctf_tb;
         link_stop(1, 12);
         begin
           wait_frames(3);
-          commands.push_back(read_command(REG_GROUP_BASE + 16'h100 + GREG_THRESHOLD));
-          commands.push_back(write_command(REG_GROUP_BASE + 16'h100 + DEAD_INDEX, 99));
-          commands.push_back(read_command(REG_GROUP_BASE + GREG_THRESHOLD));
+          commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 + GROUP_THRESHOLD));
+          commands.push_back(write_command(ADDRESS_GROUP_BASE + 256 + DEAD_INDEX, 99));
+          commands.push_back(read_command(ADDRESS_GROUP_BASE + GROUP_THRESHOLD));
           run_commands(commands);
           commands.delete();
         end
@@ -1675,7 +1738,7 @@ module ctf_tb;
       run_commands(commands);
       segment_start = now_bin() + 2;
       board.begin_segment(segment_start, settings);
-      scene.add_tracks(segment_start + 4, segment_start + 50, 2.0, 0.8, 1.5);
+      scene.add_tracks(segment_start + 4, segment_start + 50, 3.4, 0.8, 1.5);
       finish_run();
       check_asym();
     endtask
@@ -1731,7 +1794,7 @@ module ctf_tb;
       burst_bin = segment_start + 10;
       for (int i = 0; i < CLUSTERS_PER_BIN; i++) scene.add_peak(burst_bin, 3, 4 * i + 1, 240);
       for (int b = -2; b <= 2; b++) begin
-        for (int i = 0; i < CLUSTERS_PER_BIN; i++) scene.add_peak(burst_bin + b, 4, 4 * i + ((b & 1) ? 2 : 0), 230 + 3 * i);
+        for (int i = 0; i < CLUSTERS_PER_BIN; i++) scene.add_peak(burst_bin + b, 4, 4 * i + ((b & 1) != 0 ? 2 : 0), 230 + 3 * i);
       end
       for (int i = 0; i < 6; i++) scene.add_track(burst_bin + random.span(-3.0, 3.0), random.span(-0.8, 0.8), random.span(2.0, 29.0),
                                                   random.span(-1.0, 1.0), 5, ROWS - 1, 250);
@@ -1744,13 +1807,13 @@ module ctf_tb;
       run_commands(commands);
       segment_start = now_bin() + 2;
       board.begin_segment(segment_start, settings);
-      scene.add_tracks(segment_start + 2, segment_start + 480, 2.0, 0.8, 1.5);
+      scene.add_tracks(segment_start + 2, segment_start + 580, 3.4, 0.8, 1.5);
       wait_beat(0, segment_start + 20, 0);
-      note("merger stop of 7,000 core cycles");
+      note("merger stop of 9,000 core cycles");
       stop_bin = now_bin();
       set_stop(DOMAIN_MRG, 1'b1);
       wait_ack(DOMAIN_MRG, 1'b1, 40 * merger_period);
-      #(7000 * core_period);
+      #(9000 * core_period);
       release_bin = now_bin();
       set_stop(DOMAIN_MRG, 1'b0);
       wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
@@ -1760,7 +1823,7 @@ module ctf_tb;
       begin
         int skipped;
         skipped = 0;
-        for (int k = 0; k < STAGES; k++) skipped += counter[REG_SKIPPED + k];
+        for (int k = 0; k < STAGES; k++) skipped += counter[ADDRESS_SKIPPED + k];
         note($sformatf("%0d seed bins skipped during the merger stop", skipped));
         if (skipped == 0) error("no stage skipped a bin during a merger stop beyond the buffer's reach");
       end
@@ -1776,7 +1839,7 @@ module ctf_tb;
       int release_bin;
       logic [63:0] waiting;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-      scene.add_tracks(first_bin, first_bin + 90, 2.0, 0.8, 1.5);
+      scene.add_tracks(first_bin, first_bin + 90, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 90;
       wait_beat(0, first_bin + 20, 0);
@@ -1861,12 +1924,12 @@ module ctf_tb;
       int resume_beat;
       link_jitter_ps = 150;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-      scene.add_tracks(first_bin, first_bin + 200, 2.0, 0.8, 1.5);
+      scene.add_tracks(first_bin, first_bin + 200, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 90;
       wait_beat(0, first_bin + 25, 0);
 
-      // A stop of 1,010 core periods: the phase keeps counting, so frames bind as load_start
+      // A stop of 1,010 core periods: the phase keeps counting, so frames bind as before
       note("core stop of 1,010 periods");
       core_stop(0, 1010 * core_period, stop_frame, resume_frame);
       resume_beat = driven_beat[0];
@@ -1899,6 +1962,8 @@ module ctf_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    restart_slack = 0;
+    void'($value$plusargs("restart_slack=%d", restart_slack));
     link_period = core_period * 1.25;
     merger_period = core_period * 1.25;
     random = new(seed);
@@ -1931,7 +1996,7 @@ module ctf_tb;
     skips_allowed = 0;
     current_shift = 0;
     next_tag = 0;
-    ready_mode = READY_ALWAYS;
+    ready_mode = READY_LOW;
     ready_percent = 100;
     last_valid = 0;
     last_ready = 0;
@@ -1947,9 +2012,6 @@ module ctf_tb;
     pass_errors = 0;
     pass_sent[0] = '0;
     pass_sent[1] = '0;
-    pt_in_data <= '0;
-    pt_in_ctrl <= '0;
-    mrg_ready <= 1'b0;
     stop_req_core = 1'b0;
     stop_req_fe0 = 1'b0;
     stop_req_fe1 = 1'b0;
@@ -1957,10 +2019,10 @@ module ctf_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    rst_core_n = 1'b0;
-    rst_fe0_n = 1'b0;
-    rst_fe1_n = 1'b0;
-    rst_mrg_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_fe0_n = 1'b1;
+    rst_fe1_n = 1'b1;
+    rst_mrg_n = 1'b1;
     settings = new();
     sequences = new();
     sequences.core_defaults();

@@ -4,6 +4,34 @@ package ctf_tb_pkg;
   import ctf_pkg::*;
   import ctf_model::*;
 
+  // Integer copies of the register map and operations, for arithmetic on addresses
+  localparam int ADDRESS_BIN = int'(REG_BIN);
+  localparam int ADDRESS_CONFIG_BUSY = int'(REG_CONFIG_BUSY);
+  localparam int ADDRESS_EMPTY0 = int'(REG_EMPTY0);
+  localparam int ADDRESS_GROUP_BASE = int'(REG_GROUP_BASE);
+  localparam int ADDRESS_ID = int'(REG_ID);
+  localparam int ADDRESS_MIN_LENGTH = int'(REG_MIN_LENGTH);
+  localparam int ADDRESS_OFFSET0 = int'(REG_OFFSET0);
+  localparam int ADDRESS_OFFSET1 = int'(REG_OFFSET1);
+  localparam int ADDRESS_OVERFLOW = int'(REG_OVERFLOW);
+  localparam int ADDRESS_PAD_WINDOW = int'(REG_PAD_WINDOW);
+  localparam int ADDRESS_PEAK_THRESHOLD = int'(REG_PEAK_THRESHOLD);
+  localparam int ADDRESS_PHASE0 = int'(REG_PHASE0);
+  localparam int ADDRESS_PHASE1 = int'(REG_PHASE1);
+  localparam int ADDRESS_RESTARTS = int'(REG_RESTARTS);
+  localparam int ADDRESS_SKIPPED = int'(REG_SKIPPED);
+  localparam int ADDRESS_STAGE_BINS = int'(REG_STAGE_BINS);
+  localparam int ADDRESS_STAGE_BUSY = int'(REG_STAGE_BUSY);
+  localparam int ADDRESS_TIME_WINDOW = int'(REG_TIME_WINDOW);
+  localparam int ADDRESS_TRACKLETS = int'(REG_TRACKLETS);
+  localparam int GROUP_BAD_CONFIG = int'(GREG_BAD_CONFIG);
+  localparam int GROUP_DROPPED = int'(GREG_DROPPED);
+  localparam int GROUP_FRAMING = int'(GREG_FRAMING);
+  localparam int GROUP_THRESHOLD = int'(GREG_THRESHOLD);
+  localparam int OPERATION_NONE = int'(OP_NONE);
+  localparam int OPERATION_READ = int'(OP_READ);
+  localparam int OPERATION_WRITE = int'(OP_WRITE);
+
   // Own generator, so that a run repeats whatever the simulator does with $urandom
   class ctf_random;
     longint unsigned state;
@@ -162,6 +190,8 @@ package ctf_tb_pkg;
         for (int i = 0; i < count; i++) begin
           int first_row;
           int last_row;
+          real slope;
+          real start;
           first_row = 0;
           last_row = ROWS - 1;
           if (random.below(100) < short_percent) begin
@@ -173,8 +203,12 @@ package ctf_tb_pkg;
               last_row = random.between(first_row + 2, ROWS - 1);
             end
           end
-          add_track(bin + random.span(-0.5, 0.5), random.span(slope_low, slope_high),
-                    random.span(0.0, PADS - 1.0), random.span(-pad_slope_limit, pad_slope_limit),
+          slope = random.span(slope_low, slope_high);
+          start = bin + random.span(0.0, 0.5);
+
+          // A falling track starts later, so that no row lands before from_bin
+          if (slope < 0.0) start -= slope * (last_row - first_row);
+          add_track(start, slope, random.span(0.0, PADS - 1.0), random.span(-pad_slope_limit, pad_slope_limit),
                     first_row, last_row, random.between(150, 350));
         end
       end
@@ -295,30 +329,32 @@ package ctf_tb_pkg;
     endfunction
   endclass
 
-  // Bins of some groups that the core does not bind, with the spec's alternatives at either end
+  // Bins of some groups that the core does not bind; either end may lie anywhere in a range the spec allows
   class ctf_outage;
     string name;
     bit groups [GROUPS];
-    int first_absent [2];
-    int first_present [2];
-    int absent_choice;
-    int present_choice;
+    int absent_low;
+    int absent_high;
+    int present_low;
+    int present_high;
+    int first_absent;
+    int first_present;
 
-    function new(string name, bit group0, bit group1, int absent_early, int absent_late,
-                 int present_early, int present_late);
+    function new(string name, bit group0, bit group1, int absent_low, int absent_high,
+                 int present_low, int present_high);
       this.name = name;
       groups[0] = group0;
       groups[1] = group1;
-      first_absent[0] = absent_early;
-      first_absent[1] = absent_late;
-      first_present[0] = present_early;
-      first_present[1] = present_late;
-      absent_choice = 0;
-      present_choice = 0;
+      this.absent_low = absent_low;
+      this.absent_high = absent_high;
+      this.present_low = present_low;
+      this.present_high = present_high;
+      first_absent = absent_low;
+      first_present = present_low;
     endfunction
 
     function bit covers(int group, int bin);
-      return groups[group] && bin >= first_absent[absent_choice] && bin < first_present[present_choice];
+      return groups[group] && bin >= first_absent && bin < first_present;
     endfunction
   endclass
 
@@ -430,10 +466,12 @@ package ctf_tb_pkg;
       return 1;
     endfunction
 
-    function void build_finders(int last_bin);
+    // Rebuilds the segments that meet bins low to high, or all of them when low > high
+    function void build_finders(int last_bin, int low, int high);
       foreach (segment[s]) begin
         ctf_segment part = segment[s];
         part.last_bin = s + 1 < segment.size() ? segment[s + 1].first_bin - 1 : last_bin;
+        if (low <= high && part.finder != null && (part.last_bin < low || part.first_bin > high)) continue;
         part.finder = new(part.settings);
         for (int bin = part.first_bin; bin <= part.last_bin; bin++) begin
           bit present [GROUPS];
@@ -477,9 +515,10 @@ package ctf_tb_pkg;
             logic [63:0] key;
             key = without_bin(tracklet[k].word[i]);
             if (bins_of.exists(key)) begin
-              foreach (bins_of[key].value[j]) begin
+              ctf_number_list candidates = bins_of[key];
+              foreach (candidates.value[j]) begin
                 int shift;
-                shift = (int'(tracklet[k].word[i][55:48]) - bins_of[key].value[j]) & 255;
+                shift = (int'(tracklet[k].word[i][55:48]) - candidates.value[j]) & 255;
                 vote[shift] = vote[shift] + 1;
               end
             end
@@ -607,8 +646,8 @@ package ctf_tb_pkg;
       end
     endfunction
 
-    function int compare(int last_bin, bit report);
-      build_finders(last_bin);
+    function int compare(int last_bin, bit report, int low = 1, int high = 0);
+      build_finders(last_bin, low, high);
       align();
       missing = 0;
       unexpected = 0;
@@ -619,25 +658,37 @@ package ctf_tb_pkg;
       return missing + unexpected;
     endfunction
 
-    // Take each outage's alternatives in turn and keep the one that fits best
+    // Tries both ends of each outage together, over and over until nothing improves
     function int resolve(int last_bin);
       int best;
+      bit improved;
       best = compare(last_bin, 0);
-      foreach (outage[i]) begin
-        for (int side = 0; side < 2; side++) begin
-          int trial;
-          if (side == 0 && outage[i].first_absent[0] == outage[i].first_absent[1]) continue;
-          if (side == 1 && outage[i].first_present[0] == outage[i].first_present[1]) continue;
-          if (side == 0) outage[i].absent_choice = 1;
-          else outage[i].present_choice = 1;
-          trial = compare(last_bin, 0);
-          if (trial < best) begin
-            best = trial;
-          end else if (side == 0) begin
-            outage[i].absent_choice = 0;
-          end else begin
-            outage[i].present_choice = 0;
+      improved = 1;
+      for (int pass = 0; pass < 4 && best > 0 && improved; pass++) begin
+        improved = 0;
+        foreach (outage[i]) begin
+          int kept_absent;
+          int kept_present;
+          kept_absent = outage[i].first_absent;
+          kept_present = outage[i].first_present;
+          for (int absent = outage[i].absent_low; absent <= outage[i].absent_high; absent++) begin
+            for (int present = outage[i].present_low; present <= outage[i].present_high; present++) begin
+              int trial;
+              if (absent == kept_absent && present == kept_present) continue;
+              outage[i].first_absent = absent;
+              outage[i].first_present = present;
+              trial = compare(last_bin, 0, outage[i].absent_low - 2, outage[i].present_high + 2);
+              if (trial < best) begin
+                best = trial;
+                kept_absent = absent;
+                kept_present = present;
+                improved = 1;
+              end
+            end
           end
+          outage[i].first_absent = kept_absent;
+          outage[i].first_present = kept_present;
+          void'(compare(last_bin, 0, outage[i].absent_low - 2, outage[i].present_high + 2));
         end
       end
       return compare(last_bin, 1);
@@ -692,7 +743,7 @@ package ctf_tb_pkg;
     endfunction
 
     function void expect_value(bit error_flag, logic [31:0] value);
-      expect_error = error_flag;
+      expect_error = int'(error_flag);
       check_data = 1;
       expect_data = error_flag ? 32'd0 : value;
     endfunction
