@@ -74,9 +74,12 @@ Asynchronous FIFO (ctf_afifo)
 16 words of FIFO_W bits in flops with no reset, Gray pointers of 5 bits,
 synchronized by ctf_sync_bus. ``wr_full`` and ``rd_empty`` are exact on their
 own side and pessimistic across. ``rd_data`` is the word at the read pointer
-(first-word fall-through); ``rd_en`` while not empty pops it. ``rd_level`` is
-the number of words the read side sees. Each side is cleared by its own reset
-and by its peer clear.
+(first-word fall-through); ``rd_en`` while not empty pops it. ``rd_flush``
+drops every word the read side sees in one cycle. The pointer sent to the
+write side then follows one word a cycle, so its Gray code still changes one
+bit at a time and the write side sees the room a few cycles later.
+``rd_level`` is the number of words the read side sees. Each side is cleared
+by its own reset and by its peer clear.
 
 Feed (ctf_feed)
 ---------------
@@ -107,8 +110,13 @@ the link is present.
 
 On ``resume`` the feed counts a restart, waits for the phase to wrap, emits
 empty closes for the gap of dt_hi - dt_lo + 2 bins (the bin counter skips
-them), discards ``fifo_rd_level`` words in each FIFO and then words up to a
-marker, and sends one status record through ``status_*`` (valid/ready).
+them), flushes each FIFO (``fifo_rd_flush``) once its pointer synchronizers
+have seen two edges, discards words up to a marker, and sends one status
+record through ``status_*`` (valid/ready). Until the wrap the group bins are
+counted as after the jump, so the window before the wrap is the gap's last
+bin. A marker is taken when its group bin is after the gap and the queue had
+caught up with the FIFO (at most one word behind it) when it reached the
+head.
 ``clean`` is 1 while ``drain``, when both groups are between frames, owe no
 close and no restart step is pending. Events still in group 1's extra register
 reach the rows at the first edge after the restart, in order. A configuration
@@ -180,7 +188,10 @@ seeds in sequence. A pair whose window is empty takes one iteration.
   ``done_valid`` 1 once any bin is done.
 * Tracklets go out on ``trk_valid``/``trk_data``/``trk_ready`` through a
   two-entry queue. A pair that cannot commit its tracklets, and every pair
-  behind it, is squashed and issued again once the queue is empty.
+  behind it, is squashed and issued again once the queue is empty. A context
+  that can send nothing (an empty or skipped bin, or a pair past the skip
+  age) is issued even while the queue is full, so a stalled stage keeps
+  skipping. A bin with any skipped pair is counted as skipped.
 * ``drain``: finish the pair in progress, then assert ``clean`` and start no
   new pair. ``clean`` is also 1 while stalled on ``trk_ready``.
 * Counters: ``skipped_count``, ``bins_count`` (seed bins done),

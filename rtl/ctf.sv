@@ -161,6 +161,7 @@ module ctf
 
   // Link groups: clock, reset, ingest and FIFO
   logic [GROUPS-1:0]             fifo_rd_en;
+  logic [GROUPS-1:0]             fifo_rd_flush;
   logic [GROUPS-1:0][FIFO_W-1:0] fifo_rd_data;
   logic [GROUPS-1:0]             fifo_rd_empty;
   logic [GROUPS-1:0][4:0]        fifo_rd_level;
@@ -255,6 +256,7 @@ module ctf
       .rd_rst_n        (core_rst_n),
       .rd_peer_clear_n (fe_clear_core_n[g]),
       .rd_en           (fifo_rd_en[g]),
+      .rd_flush        (fifo_rd_flush[g]),
       .rd_data         (fifo_rd_data[g]),
       .rd_empty        (fifo_rd_empty[g]),
       .rd_level        (fifo_rd_level[g])
@@ -311,6 +313,7 @@ module ctf
     .dt_lo          (dt_lo),
     .dt_hi          (dt_hi),
     .fifo_rd_en     (fifo_rd_en),
+    .fifo_rd_flush  (fifo_rd_flush),
     .fifo_rd_data   (fifo_rd_data),
     .fifo_rd_empty  (fifo_rd_empty),
     .fifo_rd_level  (fifo_rd_level),

@@ -1,4 +1,7 @@
-// Link to core FIFO, 16 words in flops with Gray pointers across
+// Link to core FIFO, 16 words in flops with Gray pointers across. A flush
+// drops every word the read side sees at once; the pointer sent to the write
+// side then follows one word a cycle, so its Gray code still changes one bit
+// at a time.
 module ctf_afifo
   import ctf_pkg::*;
 (
@@ -12,6 +15,7 @@ module ctf_afifo
   input  logic              rd_rst_n,
   input  logic              rd_peer_clear_n,
   input  logic              rd_en,
+  input  logic              rd_flush,
   output logic [FIFO_W-1:0] rd_data,
   output logic              rd_empty,
   output logic [4:0]        rd_level
@@ -30,11 +34,15 @@ module ctf_afifo
 
   logic       rd_clear_n;
   logic [4:0] rd_binary;
+  logic [4:0] rd_binary_gray;
+  logic [4:0] rd_sent;
   logic [4:0] rd_gray;
   logic [4:0] wr_gray_seen;
   logic [4:0] wr_binary_seen;
   logic [4:0] rd_binary_next;
+  logic [4:0] rd_sent_next;
   logic       rd_pop;
+  logic       rd_step;
 
   // Write side
   assign wr_clear_n = wr_rst_n & wr_peer_clear_n;
@@ -76,17 +84,34 @@ module ctf_afifo
     .q     (wr_gray_seen)
   );
 
-  assign rd_empty = (rd_gray == wr_gray_seen);
-  assign rd_pop = rd_en & ~rd_empty;
+  assign rd_empty = (rd_binary_gray == wr_gray_seen);
+  assign rd_pop = rd_en & ~rd_empty & ~rd_flush;
   assign rd_binary_next = rd_binary + 5'd1;
 
   always_ff @(posedge rd_clk or negedge rd_clear_n) begin
     if (!rd_clear_n) begin
       rd_binary <= '0;
-      rd_gray <= '0;
+      rd_binary_gray <= '0;
+    end else if (rd_flush) begin
+      rd_binary <= wr_binary_seen;
+      rd_binary_gray <= wr_gray_seen;
     end else if (rd_pop) begin
       rd_binary <= rd_binary_next;
-      rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
+      rd_binary_gray <= rd_binary_next ^ (rd_binary_next >> 1);
+    end
+  end
+
+  // Pointer sent to the write side, never ahead of the read pointer
+  assign rd_step = rd_pop | (rd_sent != rd_binary);
+  assign rd_sent_next = rd_sent + 5'd1;
+
+  always_ff @(posedge rd_clk or negedge rd_clear_n) begin
+    if (!rd_clear_n) begin
+      rd_sent <= '0;
+      rd_gray <= '0;
+    end else if (rd_step) begin
+      rd_sent <= rd_sent_next;
+      rd_gray <= rd_sent_next ^ (rd_sent_next >> 1);
     end
   end
 

@@ -266,6 +266,7 @@ module ctf_config
         core_write_value[3:0] = head.data[3:0];
       end
       REG_OFFSET0[7:0], REG_OFFSET1[7:0]: begin
+        range_ok = (head.data[4:0] < 5'(PHASES));
         core_write_value[4:0] = head.data[4:0];
       end
       default: begin

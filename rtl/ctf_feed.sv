@@ -2,9 +2,9 @@
 // words pass a two-word queue and are bound to the group's own bin by the
 // cycle in which the marker leaves the queue; the frame's beats and then one
 // close per bin go out through registers, in bin order. On a core restart
-// the bin counter skips a gap of empty bins and the FIFO contents are
-// discarded up to the first marker that is read on time, so no frame crosses
-// the stop.
+// the bin counter skips a gap of empty bins, the FIFOs are flushed and words
+// are discarded up to the first marker that is read on time, so no frame
+// crosses the stop.
 module ctf_feed
   import ctf_pkg::*;
 (
@@ -18,6 +18,7 @@ module ctf_feed
   input  logic signed [2:0]              dt_lo,
   input  logic signed [2:0]              dt_hi,
   output logic [GROUPS-1:0]              fifo_rd_en,
+  output logic [GROUPS-1:0]              fifo_rd_flush,
   input  logic [GROUPS-1:0][FIFO_W-1:0]  fifo_rd_data,
   input  logic [GROUPS-1:0]              fifo_rd_empty,
   input  logic [GROUPS-1:0][4:0]         fifo_rd_level,
@@ -137,8 +138,27 @@ module ctf_feed
 
   assign bin_now = bin;
 
+  // Until the jump the group bins already count in the numbering after the
+  // gap. The window before the first wrap is then the gap's last bin, and a
+  // group whose window carries over the wrap sees its first live bin early.
+  logic             restart_time;
+  logic [BIN_W-1:0] gap_last_bin;
+
+  assign restart_time = resume | jump_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_last_bin <= '0;
+    end else begin
+      gap_last_bin <= bin + {{(BIN_W - 5){window_span[4]}}, window_span} + BIN_W'(1);
+    end
+  end
+
   // Group time base, one cycle behind the counters
-  logic [4:0] phase_seen;
+  logic [4:0]       phase_seen;
+  logic [BIN_W-1:0] base_bin;
+
+  assign base_bin = restart_time ? gap_last_bin : bin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,15 +219,23 @@ module ctf_feed
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     // Group bin
     logic [5:0]       offset_sum;
+    logic             carry;
     logic [BIN_W-1:0] group_bin;
+    logic             group_in_gap;
+    logic             marker_waits;
 
     assign offset_sum = {1'b0, phase} + {1'b0, offset[g]};
+    assign carry = (offset_sum >= 6'(PHASES));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         group_bin <= '0;
+        group_in_gap <= 1'b0;
       end else begin
-        group_bin <= bin + BIN_W'(offset_sum >= 6'(PHASES));
+        group_bin <= base_bin + BIN_W'(carry);
+        if (!marker_waits) begin
+          group_in_gap <= restart_time & ~carry;
+        end
       end
     end
 
@@ -221,15 +249,20 @@ module ctf_feed
     assign push = ~fifo_rd_empty[g] & ~queue_valid[1] & ~words_blocked;
     assign fifo_rd_en[g] = push;
 
-    // After a restart the words written during the discard pile up behind
-    // it, so a marker is taken only once the queue has caught up with the
-    // FIFO. A marker read late would be bound to a later bin.
+    // The words left from before the stop go at once, once the pointer
+    // synchronizers have seen two edges
+    assign fifo_rd_flush[g] = (settle == 2'd1);
+
+    // After a restart a marker is taken only once the queue has caught up
+    // with the FIFO, since a marker read late would be bound to a later bin.
+    // This flag and the gap flag are kept while a marker waits at the head
+    // behind closes, so the marker is judged as it was when it got there.
     logic caught_up;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         caught_up <= 1'b0;
-      end else begin
+      end else if (!marker_waits) begin
         caught_up <= (fifo_rd_level[g] <= 5'd1) & ~queue_valid[1];
       end
     end
@@ -263,7 +296,6 @@ module ctf_feed
     logic [BIN_W-1:0] next_bin;
     logic [3:0]       frame_index;
     logic [2:0]       wait_count;
-    logic [4:0]       discard_count;
     logic             discard_marker;
 
     logic             head_valid;
@@ -293,7 +325,6 @@ module ctf_feed
     logic              abort;
     logic              second_marker;
     logic              marker_taken;
-    logic              discard_taken;
     // Group 1 carries no configuration frames, so these are left open there
     /* verilator lint_off UNUSEDSIGNAL */
     logic              config_emit;
@@ -310,7 +341,6 @@ module ctf_feed
       abort = 1'b0;
       second_marker = 1'b0;
       marker_taken = 1'b0;
-      discard_taken = 1'b0;
       config_emit = 1'b0;
       config_kind = head_kind;
       config_data = head_beat;
@@ -329,10 +359,7 @@ module ctf_feed
       end else if (state != FRAME_DATA && window_passed) begin
         close_emit = 1'b1;
       end else if (head_valid && !words_blocked) begin
-        if (discard_count != '0) begin
-          take = 1'b1;
-          discard_taken = 1'b1;
-        end else if (discard_marker && (head_kind != WORD_MARKER || time_stale || !caught_up)) begin
+        if (discard_marker && (head_kind != WORD_MARKER || group_in_gap || !caught_up)) begin
           take = 1'b1;
         end else begin
           case (state)
@@ -406,6 +433,8 @@ module ctf_feed
       end
     end
 
+    assign marker_waits = head_valid & (head_kind == WORD_MARKER) & ~take;
+
     if (g == 0) begin : g_config
       assign cfg_emit = config_emit;
       assign cfg_kind_next = config_kind;
@@ -445,7 +474,6 @@ module ctf_feed
         next_bin <= '0;
         frame_index <= '0;
         wait_count <= '0;
-        discard_count <= '0;
         discard_marker <= 1'b0;
       end else begin
         if (resume) begin
@@ -474,14 +502,6 @@ module ctf_feed
           discard_marker <= 1'b1;
         end else if (marker_taken) begin
           discard_marker <= 1'b0;
-        end
-
-        if (resume) begin
-          discard_count <= '0;
-        end else if (settle == 2'd1) begin
-          discard_count <= fifo_rd_level[g];
-        end else if (discard_taken) begin
-          discard_count <= discard_count - 5'd1;
         end
       end
     end

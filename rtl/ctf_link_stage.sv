@@ -548,6 +548,7 @@ module ctf_link_stage
   logic [1:0]                     start_words;
   logic                           start_ready;
   logic                           start_read;
+  logic                           start_silent;
   logic                           pair_continues;
   logic [3:0]                     slot_plus;
   logic                           slot_more;
@@ -570,10 +571,16 @@ module ctf_link_stage
                       && !ring_expired[start_context];
   assign pair_continues = issue_valid && !issue_last;
 
+  // A context that can send nothing (an empty or skipped bin, or a pair that
+  // has grown too old) starts even while the queue is full. A stage stalled on
+  // a full buffer thus keeps skipping its old pairs in order, rather than
+  // waiting until its bins are overwritten in the bank.
+  assign start_silent = ring_kind[start_context] != CONTEXT_PAIR || ring_expired[start_context];
+
   // No pair starts right after a pair whose window holds its first candidate
   // (the wait state), because that pair's claims are written a cycle too late.
   assign start_pair = !squash && !pair_continues && start_ready && !drain
-                      && !(wait_room && queue_count != '0)
+                      && !(wait_room && queue_count != '0 && !start_silent)
                       && !(issue_valid && issue_last && issue_read && ring_hazard[start_context]);
 
   always_comb begin
@@ -996,13 +1003,27 @@ module ctf_link_stage
   logic [CONTEXT_W:0] bins_active;
   logic       bin_done;
   logic       bin_skipped;
+  logic       pair_skipped;
+  logic       skip_in_bin;
   logic       count_skipped;
   logic       count_bin;
   logic       count_busy;
   logic       count_tracklet;
 
   assign bin_done = commit_now && ring_last[resolve_context];
-  assign bin_skipped = bin_done && (resolve_kind == CONTEXT_SKIP || ring_skipped[resolve_context]);
+  assign pair_skipped = commit_now && ring_skipped[resolve_context];
+  assign bin_skipped = bin_done && (resolve_kind == CONTEXT_SKIP || pair_skipped || skip_in_bin);
+
+  // A bin with any skipped pair counts as skipped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_in_bin <= 1'b0;
+    end else if (bin_done) begin
+      skip_in_bin <= 1'b0;
+    end else if (pair_skipped) begin
+      skip_in_bin <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

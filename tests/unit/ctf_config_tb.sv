@@ -363,11 +363,12 @@ module ctf_config_tb;
             record.error = 1'b1;
           end
         end
-        8'h14: begin
-          model_offset[0] = command.data[4:0];
-        end
-        8'h15: begin
-          model_offset[1] = command.data[4:0];
+        8'h14, 8'h15: begin
+          if (command.data[4:0] < 5'(PHASES)) begin
+            model_offset[offset[0]] = command.data[4:0];
+          end else begin
+            record.error = 1'b1;
+          end
         end
         default: begin
           record.error = 1'b1;
@@ -435,6 +436,7 @@ module ctf_config_tb;
   logic [63:0] held_data;
   longint last_record_cycle = 0;
   longint cycle = 0;
+  int offset_errors = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -446,6 +448,9 @@ module ctf_config_tb;
     if (readback_valid && readback_ready) begin
       records++;
       last_record_cycle = cycle;
+      if (readback_data[61] && readback_data[47:33] == 15'h000A) begin
+        offset_errors++;
+      end
       if (expected.size() == 0) begin
         fail($sformatf("unexpected record %h", readback_data));
       end else begin
@@ -624,6 +629,30 @@ module ctf_config_tb;
     send_frame(frame, 1'b1, 1'b1);
     wait_done();
     check_outputs();
+
+    // Offsets take 0 to 19, and 20 to 31 give the error flag with the register kept
+    $display("%0t %s", $time, "Offsets of 20 to 31 refused");
+    offset_errors = 0;
+    frame[0] = make(OP_WRITE, 16'h0014, 32'd20);
+    frame[1] = make(OP_READ, 16'h0014);
+    frame[2] = make(OP_WRITE, 16'h0014, 32'd31);
+    frame[3] = make(OP_WRITE, 16'h0015, 32'd25);
+    frame[4] = make(OP_READ, 16'h0015);
+    frame[5] = make(OP_WRITE, 16'h0015, 32'd19);
+    frame[6] = make(OP_WRITE, 16'h0014, 32'd0);
+    frame[7] = make(OP_WRITE, 16'h0014, 32'd21);
+    frame[8] = make(OP_READ, 16'h0014);
+    frame[9] = make(OP_READ, 16'h0015);
+    frame[10] = make(OP_WRITE, 16'h0015, 32'd20);
+    frame[11] = make(OP_WRITE, 16'h0014, 32'd10);
+    frame[12] = make(OP_WRITE, 16'h0015, 32'd10);
+    frame[13] = make(OP_READ, 16'h0015);
+    send_frame(frame, 1'b1, 1'b1);
+    wait_done();
+    check_outputs();
+    if (offset_errors != 5) begin
+      fail($sformatf("%0d offset writes gave the error flag, expected 5", offset_errors));
+    end
 
     // Group registers over the request channels
     $display("%0t %s", $time, "Group registers over the request channels");

@@ -285,6 +285,7 @@ module ctf_feed_tb;
   logic [GROUPS-1:0][FIFO_W-1:0] fifo_wr_data;
   logic [GROUPS-1:0]             fifo_wr_full;
   logic [GROUPS-1:0]             fifo_rd_en;
+  logic [GROUPS-1:0]             fifo_rd_flush;
   logic [GROUPS-1:0][FIFO_W-1:0] fifo_rd_data;
   logic [GROUPS-1:0]             fifo_rd_empty;
   logic [GROUPS-1:0][4:0]        fifo_rd_level;
@@ -329,6 +330,7 @@ module ctf_feed_tb;
       .rd_rst_n        (core_rst_n),
       .rd_peer_clear_n (fe_clear_core_n[g]),
       .rd_en           (fifo_rd_en[g]),
+      .rd_flush        (fifo_rd_flush[g]),
       .rd_data         (fifo_rd_data[g]),
       .rd_empty        (fifo_rd_empty[g]),
       .rd_level        (fifo_rd_level[g])
@@ -370,6 +372,7 @@ module ctf_feed_tb;
     .dt_lo          (dt_lo),
     .dt_hi          (dt_hi),
     .fifo_rd_en     (fifo_rd_en),
+    .fifo_rd_flush  (fifo_rd_flush),
     .fifo_rd_data   (fifo_rd_data),
     .fifo_rd_empty  (fifo_rd_empty),
     .fifo_rd_level  (fifo_rd_level),
