@@ -28,7 +28,7 @@ export SRAM_LIB := $(OBJECTS_DIR)/$(SRAM_NAME).lib
 export SRAM_LEF := $(OBJECTS_DIR)/$(SRAM_NAME).lef
 export SET_RC_FILE := $(OBJECTS_DIR)/setRC.tcl
 
-.PHONY: all synth floorplan scan place resize unit-cells core-size \
+.PHONY: all synth floorplan scan place resize stitch cts grt route finish gds check-clocks check-clocks-cases unit-cells core-size pnr-script \
   check-floorplan check-floorplan-cases image clean-flow FORCE
 
 all: resize
@@ -38,6 +38,12 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 scan: $(RESULTS_DIR)/3_scan.odb
 place: $(RESULTS_DIR)/4_place.odb
 resize: $(RESULTS_DIR)/5_resize.odb
+stitch: $(RESULTS_DIR)/6_stitch.odb
+cts: $(RESULTS_DIR)/7_cts.odb
+grt: $(RESULTS_DIR)/8_grt.odb
+route: $(RESULTS_DIR)/9_route.odb
+finish: $(RESULTS_DIR)/10_finish.odb
+gds: $(RESULTS_DIR)/final.gds
 
 $(RESULTS_DIR) $(REPORTS_DIR) $(OBJECTS_DIR) $(LOG_DIR) $(STAMP_DIR):
 	mkdir -p $@
@@ -83,6 +89,22 @@ $(eval $(call stamp,5_resize,$(RESULTS_DIR)/4_place.odb $(SDC_FILES) flow/5_resi
   $(LAYOUT_VIEWS),DONT_USE_CELLS TIE_CELL_NAME SETUP_SLACK_MARGIN MAX_REPAIR_UTILIZATION \
   GRT_LAYER_ADJUSTMENTS))
 
+$(eval $(call stamp,6_stitch,$(RESULTS_DIR)/5_resize.odb $(SDC_FILES) flow/6_stitch.tcl \
+  $(LAYOUT_VIEWS),DONT_USE_CELLS TIE_CELL_NAME SCAN_CHAINS MAX_REPAIR_UTILIZATION))
+$(eval $(call stamp,7_cts,$(RESULTS_DIR)/6_stitch.odb $(SDC_FILES) flow/7_cts.tcl \
+  $(LAYOUT_VIEWS),DONT_USE_CELLS TIE_CELL_NAME FAST_LIB CTS_BUFFERS CTS_ROOT_BUFFER \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_LOAD_RATIO CTS_MAX_SKEW CTS_MAX_SINK_SLEW SETUP_SLACK_MARGIN \
+  HOLD_SLACK_MARGIN MAX_REPAIR_UTILIZATION))
+$(eval $(call stamp,8_grt,$(RESULTS_DIR)/7_cts.odb $(SDC_FILES) flow/8_grt.tcl \
+  $(LAYOUT_VIEWS),DONT_USE_CELLS TIE_CELL_NAME FAST_LIB GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS \
+  GRT_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_REPAIR_UTILIZATION \
+  DIODE_CELL ANTENNA_RATIO_MARGIN))
+$(eval $(call stamp,9_route,$(RESULTS_DIR)/8_grt.odb flow/9_route.tcl $(LAYOUT_VIEWS),\
+  FAST_LIB GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  DETAILED_ROUTE_ITERATIONS))
+$(eval $(call stamp,10_finish,$(RESULTS_DIR)/9_route.odb $(SDC_FILES) flow/10_finish.tcl \
+  $(LAYOUT_VIEWS),FAST_LIB FILL_CELLS PHYSICAL_CELLS))
+
 # run_stage(stage, command)
 define run_stage
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
@@ -106,6 +128,35 @@ $(RESULTS_DIR)/4_place.odb: $(STAMP_DIR)/4_place.sha
 
 $(RESULTS_DIR)/5_resize.odb: $(STAMP_DIR)/5_resize.sha
 	$(call run_stage,5_resize,$(call run_pnr,flow/5_resize.tcl))
+
+$(RESULTS_DIR)/6_stitch.odb: $(STAMP_DIR)/6_stitch.sha
+	$(call run_stage,6_stitch,$(call run_pnr,flow/6_stitch.tcl))
+
+$(RESULTS_DIR)/7_cts.odb: $(STAMP_DIR)/7_cts.sha
+	$(call run_stage,7_cts,$(call run_pnr,flow/7_cts.tcl))
+
+$(RESULTS_DIR)/8_grt.odb: $(STAMP_DIR)/8_grt.sha
+	$(call run_stage,8_grt,$(call run_pnr,flow/8_grt.tcl))
+
+$(RESULTS_DIR)/9_route.odb: $(STAMP_DIR)/9_route.sha
+	$(call run_stage,9_route,$(call run_pnr,flow/9_route.tcl))
+
+$(RESULTS_DIR)/10_finish.odb: $(STAMP_DIR)/10_finish.sha
+	$(call run_stage,10_finish,$(call run_pnr,flow/10_finish.tcl))
+
+# GDS: the DEF merged with the cells' and the SRAM's layouts. Pin shapes are
+# copied to the pin datatype, so that wires of the next level meet them.
+$(OBJECTS_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEF) | $(OBJECTS_DIR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --reference-dir $(RESULTS_DIR)
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/10_finish.odb $(OBJECTS_DIR)/klayout.lyt flow/gds_pins.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(RESULTS_DIR)/final.def -rd in_files="$(SC_GDS) $(SRAM_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$(OBJECTS_DIR)/merged.gds \
+	  -rd tech_file=$(OBJECTS_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/gds_pins.py $(OBJECTS_DIR)/merged.gds $@ $(DESIGN_NAME) | tee -a $(LOG_DIR)/gds.log
 
 # Cell count by unit, against the plan's estimates
 unit-cells: $(RESULTS_DIR)/1_synth.v
@@ -138,6 +189,30 @@ image: $(REPORTS_DIR)/5_resize.png
 
 $(REPORTS_DIR)/5_resize.png: $(RESULTS_DIR)/5_resize.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/image.log 2>&1
+
+# Clock insertion, skew, recovery and removal in both modes at every corner,
+# and the same reports judged against limits that they must fail
+CLOCK_STAGE ?= 10_finish
+CLOCK_SPEF ?= $(RESULTS_DIR)/final.spef
+CHECK_CLOCKS = python3 flow/check_clocks.py --stage $(CLOCK_STAGE) --spef $(CLOCK_SPEF) \
+  --lib-dir $(SC_DIR)/lib --out $(REPORTS_DIR)/clocks
+
+check-clocks: $(RESULTS_DIR)/$(CLOCK_STAGE).odb
+	$(CHECK_CLOCKS) -- $(PNR_EXE) -exit
+
+check-clocks-cases:
+	@test -f $(REPORTS_DIR)/clocks/summary.rpt || { echo "no clock reports: run check-clocks first"; exit 1; }
+	@if $(CHECK_CLOCKS) --reports-only $$(cat tests/cases/clock_limits_tight.args) -- true \
+	    > $(REPORTS_DIR)/clocks_tight.rpt; then \
+	  echo "clock limits of tests/cases/clock_limits_tight.args: passed, but must fail"; exit 1; \
+	else \
+	  echo "clock limits of tests/cases/clock_limits_tight.args: failed as they must"; \
+	  grep -c insertion $(REPORTS_DIR)/clocks_tight.rpt; \
+	fi
+
+# Any layout script with the flow's settings, for reports and probes
+pnr-script:
+	$(call run_pnr,$(SCRIPT))
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/logs $(FLOW_DIR)/stamps

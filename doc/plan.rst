@@ -396,35 +396,41 @@ Chains are assigned in proportion to each domain's flops.
 
    * - domain
      - flops (estimate)
+     - flops (first synthesis)
      - chains
      - scan_in and scan_out bits
      - flops per chain
    * - core
      - 23,700
-     - 25
-     - 0 to 24
-     - about 950
+     - 37,485
+     - 27
+     - 0 to 26
+     - about 1,390
    * - link 0
      - 2,900
-     - 3
-     - 25 to 27
-     - about 970
+     - 3,245
+     - 2
+     - 27 and 28
+     - about 1,620
    * - link 1
      - 2,900
-     - 3
-     - 28 to 30
-     - about 970
+     - 3,245
+     - 2
+     - 29 and 30
+     - about 1,620
    * - merger
      - 500
+     - 523
      - 1
      - 31
-     - about 500
+     - 523
 
 A link domain holds 1,280 pedestal bits and the FIFO's 1,312 storage bits, plus
 its input registers, counters and channel. The merger domain holds the 264
-pass-through bits and the buffer's read side and output register. A full load
-therefore takes about 970 shifts, 39 us at 25 MHz. The chain counts are redone
-from the flops per domain of the first synthesis.
+pass-through bits and the buffer's read side and output register. The chain counts
+were redone from the flops per domain of the first synthesis, which has more
+core flops than the estimate, so a full load takes about 1,630 shifts, 65 us
+at 25 MHz.
 
 No chain ends on a synchronizer's first stage. The last flop of a chain also
 drives the long route to its scan_out pin, and a first stage must keep a short,

@@ -275,6 +275,7 @@ def main():
                   f"{GRID} um grid" + (f"; off: {off_grid}" if off_grid else ""))
 
     channel = float(config["MACRO_CHANNEL"])
+    least_gap = float(config["MACRO_MIN_GAP"])
     narrow = []
     channels = []
     names = sorted(boxes)
@@ -283,14 +284,14 @@ def main():
             box_a, box_b = boxes[a], boxes[b]
             if overlaps(box_a[1], box_a[3], box_b[1], box_b[3]):
                 gap = max(box_b[0] - box_a[2], box_a[0] - box_b[2])
-                if gap < channel - 1e-6:
+                if gap < least_gap - 1e-6:
                     narrow.append(f"{a} {b} {gap:.2f}")
                 elif gap <= 2 * channel:
                     left, right = sorted([box_a, box_b])
                     channels.append((left[2], max(left[1], right[1]), right[0], min(left[3], right[3])))
             if overlaps(box_a[0], box_a[2], box_b[0], box_b[2]):
                 gap = max(box_b[1] - box_a[3], box_a[1] - box_b[3])
-                if gap < channel - 1e-6:
+                if gap < least_gap - 1e-6:
                     narrow.append(f"{a} {b} {gap:.2f}")
     for name, box in boxes.items():
         for side, gap in (("west", box[0] - x0), ("south", box[1] - y0),
@@ -298,7 +299,7 @@ def main():
             if 1e-6 < gap < MIN_SLIVER:
                 narrow.append(f"{name} {side} edge {gap:.2f}")
     checks.report("macro_keepouts", not narrow,
-                  f"at least {channel:.0f} um between macros, flush or {MIN_SLIVER:.0f} um to the core edge"
+                  f"at least {least_gap:.0f} um between macros, flush or {MIN_SLIVER:.0f} um to the core edge"
                   + (f"; too close: {narrow}" if narrow else ""))
 
     def covered(box):

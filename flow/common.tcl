@@ -18,6 +18,20 @@ proc load_stage {name} {
   read_db $::results/$name.odb
 }
 
+# From the clock tree on, hold is repaired at the fast corner. The SRAM has
+# a typical view only, which stands in at both corners.
+proc load_stage_corners {name} {
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  read_lef $::env(SRAM_LEF)
+  read_liberty -corner slow $::env(SLOW_LIB)
+  read_liberty -corner slow $::env(SRAM_LIB)
+  read_liberty -corner fast $::env(FAST_LIB)
+  read_liberty -corner fast $::env(SRAM_LIB)
+  read_db $::results/$name.odb
+}
+
 # Timing at the slow corner. The constraints carry the uncertainty and the
 # on-chip variation (5% on cells and nets, 10% on the SRAM's own arcs).
 proc setup_timing {} {
@@ -26,32 +40,47 @@ proc setup_timing {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Behind the clock tree the port budgets count from the tree's mean arrival.
+# The scan enable is left free, so that the shift paths are timed too and
+# get hold repair.
+proc setup_timing_propagated {} {
+  set ::clock_tree_built 1
+  setup_timing
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Worst setup slack, total negative slack and failing endpoints of each
 # clock, and of the reset recovery checks (path group asynchronous)
 proc report_clock_slack {file} {
   set out [open $file w]
-  puts $out [format "%-14s %9s %10s %8s" group wns_ns tns_ns failing]
+  puts $out [format "%-14s %9s %10s %8s %9s %8s" group wns_ns tns_ns failing hold_ns failing]
   set groups {}
   foreach clock [get_clocks *] {
     lappend groups [get_name $clock]
   }
   lappend groups asynchronous
   foreach group $groups {
-    set wns "-"
-    set tns 0.0
-    set failing 0
-    if {[sta::is_path_group_name $group]} {
-      set worst [find_timing_paths -path_group $group -path_delay max -group_path_count 1]
-      if {[llength $worst] > 0} {
-        set wns [format "%.3f" [sta::time_sta_ui [[lindex $worst 0] slack]]]
+    set row [list $group]
+    foreach delay {max min} {
+      set wns "-"
+      set tns 0.0
+      set failing 0
+      if {[sta::is_path_group_name $group]} {
+        set worst [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1]
+        if {[llength $worst] > 0} {
+          set wns [format "%.3f" [sta::time_sta_ui [[lindex $worst 0] slack]]]
+        }
+        foreach path [find_timing_paths -path_group $group -path_delay $delay \
+            -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+          set tns [expr {$tns + [sta::time_sta_ui [$path slack]]}]
+          incr failing
+        }
       }
-      foreach path [find_timing_paths -path_group $group -path_delay max \
-          -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-        set tns [expr {$tns + [sta::time_sta_ui [$path slack]]}]
-        incr failing
-      }
+      lappend row $wns $tns $failing
     }
-    puts $out [format "%-14s %9s %10.3f %8d" $group $wns $tns $failing]
+    lassign $row name wns tns failing hold_wns hold_tns hold_failing
+    puts $out [format "%-14s %9s %10.3f %8d %9s %8d" $name $wns $tns $failing $hold_wns $hold_failing]
   }
   close $out
 }

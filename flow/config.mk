@@ -35,7 +35,12 @@ export CORE_MARGIN_Y = 10.88
 # Bands from south to north; the bank bands are the SRAM's height
 export SOUTH_LOGIC_HEIGHT = 480
 export CENTRE_HEIGHT = 664
-export MACRO_CHANNEL = 60
+# The SRAMs block met1 and met2 and most of met3, so nets between the logic
+# bands cross the bank rows in the channels or on met4. With 60 um channels
+# global routing found 1,228 tracks for 1,792 crossing nets; 200 um channels
+# add about 1,100.
+export MACRO_CHANNEL = 200
+export MACRO_MIN_GAP = 60
 export MACRO_EAST_GAP = 150
 
 # Macro top edges sit 0.8 um above a multiple of 6.9 um, where the SRAM's
@@ -76,3 +81,39 @@ export MAX_REPAIR_UTILIZATION = 70
 # Congestion estimate after placement, for the report only. li1 is kept to
 # short hops between pins.
 export GRT_LAYER_ADJUSTMENTS = li1 0.9 met1 0.3 met2 0.2 met3 0.2 met4 0.2
+
+# Clock trees
+# The tree builder branches in two at every level, so wide clusters and long
+# hops between buffers keep its depth down. The sink slew aim at the slow
+# corner (4/5 of the limit given) keeps clock pins near 0.13 ns at the typical
+# corner, under its 0.15 ns limit. Skew is held well inside the 0.6 ns budget,
+# since routing and the fast corner add to it.
+export FAST_LIB = $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE = 48
+export CTS_CLUSTER_DIAMETER = 150
+export CTS_BUFFER_DISTANCE = 1000
+export CTS_LOAD_RATIO = 1.0
+export CTS_MAX_SKEW = 0.35
+export CTS_MAX_SINK_SLEW = 0.26
+export HOLD_SLACK_MARGIN = 0.10
+
+# Routing
+# Global routes keep off li1, whose resistance is about 80 times met1's, and
+# clock nets keep to met3 and met4. The detailed router still reaches pins
+# on li1.
+export GRT_SIGNAL_LAYERS = met1-met4
+export GRT_CLOCK_LAYERS = met3-met4
+# 30% below the antenna ratios leaves room for the detailed routes, which
+# run longer than the global estimate.
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+export ANTENNA_RATIO_MARGIN = 30
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# Finish
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
+  sky130_fd_sc_hd__fill_8
+export PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL_NAME)
+export SC_GDS = $(SC_DIR)/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds

@@ -1,0 +1,41 @@
+# Clock trees, then setup and hold repair on propagated clocks
+
+source flow/common.tcl
+
+load_stage_corners 6_stitch
+setup_timing
+set_placement_padding -masters $::env(TIE_CELL_NAME) -left 1 -right 1
+
+# Each domain's root gate and its twin hang on the scan mux, and the builder
+# balances the branches behind them against each other as one tree.
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -max_sink_slew $::env(CTS_MAX_SINK_SLEW) \
+  -load_ratio $::env(CTS_LOAD_RATIO) \
+  -apply_ndr none
+
+setup_timing_propagated
+estimate_parasitics -placement
+report_stage 7_1_tree
+report_clock_skew -digits 3 > $reports/7_1_tree_skew.rpt
+report_clock_latency -digits 3 > $reports/7_1_tree_latency.rpt
+
+repair_design -max_utilization $::env(MAX_REPAIR_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -max_utilization $::env(MAX_REPAIR_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_utilization $::env(MAX_REPAIR_UTILIZATION)
+
+detailed_placement
+check_placement -verbose -report_file_name $reports/7_cts_placement.rpt
+
+estimate_parasitics -placement
+report_stage 7_cts
+report_clock_skew -digits 3 > $reports/7_cts_skew.rpt
+
+write_db $results/7_cts.odb

@@ -1,0 +1,39 @@
+# Global routing, repair on routed estimates, antenna repair
+
+source flow/common.tcl
+
+load_stage_corners 7_cts
+setup_timing_propagated
+set_placement_padding -masters $::env(TIE_CELL_NAME) -left 1 -right 1
+
+set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports/8_1_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage 8_1_route
+
+# Repairs move cells, so the routes are redone around them
+global_route -start_incremental
+repair_design -max_utilization $::env(MAX_REPAIR_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -max_utilization $::env(MAX_REPAIR_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_utilization $::env(MAX_REPAIR_UTILIZATION)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_2_congestion.rpt
+
+# The SRAM pins carry the gate area of the run-time LEF, so nets into them
+# are judged too.
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_antennas -report_file $reports/8_grt_antennas.rpt
+check_placement -verbose -report_file_name $reports/8_grt_placement.rpt
+
+estimate_parasitics -global_routing
+report_stage 8_grt
+report_clock_skew -digits 3 > $reports/8_grt_skew.rpt
+
+write_db $results/8_grt.odb
