@@ -61,9 +61,11 @@ module ctf_clock_ctrl
     .q     (request)
   );
 
+  // The hold comes from a core register, which shifts in scan mode, so
+  // test_mode keeps it off this synchronizer's reset pins.
   ctf_reset_sync u_hold_sync (
     .clk       (clk_free),
-    .rst_in_n  (~hold),
+    .rst_in_n  (~hold | test_mode),
     .test_mode (test_mode),
     .rst_out_n (hold_n)
   );
