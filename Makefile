@@ -28,7 +28,7 @@ export SRAM_LIB := $(OBJECTS_DIR)/$(SRAM_NAME).lib
 export SRAM_LEF := $(OBJECTS_DIR)/$(SRAM_NAME).lef
 export SET_RC_FILE := $(OBJECTS_DIR)/setRC.tcl
 
-.PHONY: all synth floorplan scan place resize stitch cts grt route finish gds check-clocks check-clocks-cases unit-cells core-size pnr-script \
+.PHONY: all synth floorplan scan place resize stitch cts grt route eco finish gds check-clocks check-clocks-cases unit-cells core-size pnr-script \
   check-floorplan check-floorplan-cases image clean-flow FORCE
 
 all: resize
@@ -42,7 +42,8 @@ stitch: $(RESULTS_DIR)/6_stitch.odb
 cts: $(RESULTS_DIR)/7_cts.odb
 grt: $(RESULTS_DIR)/8_grt.odb
 route: $(RESULTS_DIR)/9_route.odb
-finish: $(RESULTS_DIR)/10_finish.odb
+eco: $(RESULTS_DIR)/10_eco.odb
+finish: $(RESULTS_DIR)/11_finish.odb
 gds: $(RESULTS_DIR)/final.gds
 
 $(RESULTS_DIR) $(REPORTS_DIR) $(OBJECTS_DIR) $(LOG_DIR) $(STAMP_DIR):
@@ -77,7 +78,7 @@ $(eval $(call stamp,1_synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(VIEWS),\
 $(eval $(call stamp,2_floorplan,$(RESULTS_DIR)/1_synth.v $(SDC_FILES) flow/2_floorplan.tcl \
   $(PIN_ORDER_FILE) $(LAYOUT_VIEWS),DONT_USE_CELLS PLACE_SITE SRAM_NAME \
   CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y SOUTH_LOGIC_HEIGHT CENTRE_HEIGHT \
-  MACRO_CHANNEL MACRO_EAST_GAP MACRO_GRID_Y MACRO_TOP_OFFSET MACRO_HALO IO_PLACER_H \
+  MACRO_CHANNEL MACRO_WEST_GAP MACRO_EAST_GAP MACRO_GRID_Y MACRO_TOP_OFFSET MACRO_HALO IO_PLACER_H \
   IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_LAYER TAP_CELL_NAME TAP_DISTANCE \
   PDN_RAIL_WIDTH PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET5_WIDTH PDN_MET5_PITCH))
 $(eval $(call stamp,3_scan,$(RESULTS_DIR)/2_floorplan.odb $(SDC_FILES) flow/3_scan.tcl \
@@ -101,8 +102,10 @@ $(eval $(call stamp,8_grt,$(RESULTS_DIR)/7_cts.odb $(SDC_FILES) flow/8_grt.tcl \
   DIODE_CELL ANTENNA_RATIO_MARGIN))
 $(eval $(call stamp,9_route,$(RESULTS_DIR)/8_grt.odb flow/9_route.tcl $(LAYOUT_VIEWS),\
   FAST_LIB GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  DETAILED_ROUTE_ITERATIONS))
-$(eval $(call stamp,10_finish,$(RESULTS_DIR)/9_route.odb $(SDC_FILES) flow/10_finish.tcl \
+  DETAILED_ROUTE_ITERATIONS DIODE_CELL ANTENNA_ROUTED_MARGIN))
+$(eval $(call stamp,10_eco,$(RESULTS_DIR)/9_route.odb $(SDC_FILES) flow/10_eco.tcl \
+  $(LAYOUT_VIEWS),FAST_LIB ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
+$(eval $(call stamp,11_finish,$(RESULTS_DIR)/10_eco.odb $(SDC_FILES) flow/11_finish.tcl \
   $(LAYOUT_VIEWS),FAST_LIB FILL_CELLS PHYSICAL_CELLS))
 
 # run_stage(stage, command)
@@ -141,8 +144,11 @@ $(RESULTS_DIR)/8_grt.odb: $(STAMP_DIR)/8_grt.sha
 $(RESULTS_DIR)/9_route.odb: $(STAMP_DIR)/9_route.sha
 	$(call run_stage,9_route,$(call run_pnr,flow/9_route.tcl))
 
-$(RESULTS_DIR)/10_finish.odb: $(STAMP_DIR)/10_finish.sha
-	$(call run_stage,10_finish,$(call run_pnr,flow/10_finish.tcl))
+$(RESULTS_DIR)/10_eco.odb: $(STAMP_DIR)/10_eco.sha
+	$(call run_stage,10_eco,$(call run_pnr,flow/10_eco.tcl))
+
+$(RESULTS_DIR)/11_finish.odb: $(STAMP_DIR)/11_finish.sha
+	$(call run_stage,11_finish,$(call run_pnr,flow/11_finish.tcl))
 
 # GDS: the DEF merged with the cells' and the SRAM's layouts. Pin shapes are
 # copied to the pin datatype, so that wires of the next level meet them.
@@ -150,7 +156,7 @@ $(OBJECTS_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEF) | $(OBJECTS
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --reference-dir $(RESULTS_DIR)
 
-$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/10_finish.odb $(OBJECTS_DIR)/klayout.lyt flow/gds_pins.py
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/11_finish.odb $(OBJECTS_DIR)/klayout.lyt flow/gds_pins.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN_NAME) \
 	  -rd in_def=$(RESULTS_DIR)/final.def -rd in_files="$(SC_GDS) $(SRAM_GDS)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$(OBJECTS_DIR)/merged.gds \
@@ -184,20 +190,27 @@ check-floorplan-cases: $(RESULTS_DIR)/5_resize.odb
 	  fi; \
 	done
 
-# Picture of the placed layout
-image: $(REPORTS_DIR)/5_resize.png
+# Pictures of the placed and the routed layout
+image: $(REPORTS_DIR)/5_resize.png $(REPORTS_DIR)/final.png
 
 $(REPORTS_DIR)/5_resize.png: $(RESULTS_DIR)/5_resize.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/image.log 2>&1
+	IMAGE_DEF=$(RESULTS_DIR)/5_resize.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/image_placed.log 2>&1
+
+$(REPORTS_DIR)/final.png: $(RESULTS_DIR)/11_finish.odb flow/image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/image_final.log 2>&1
 
 # Clock insertion, skew, recovery and removal in both modes at every corner,
 # and the same reports judged against limits that they must fail
-CLOCK_STAGE ?= 10_finish
+CLOCK_STAGE ?= 11_finish
 CLOCK_SPEF ?= $(RESULTS_DIR)/final.spef
 CHECK_CLOCKS = python3 flow/check_clocks.py --stage $(CLOCK_STAGE) --spef $(CLOCK_SPEF) \
   --lib-dir $(SC_DIR)/lib --out $(REPORTS_DIR)/clocks
 
-check-clocks: $(RESULTS_DIR)/$(CLOCK_STAGE).odb
+# It judges the saved stage as it stands and rebuilds nothing.
+check-clocks:
+	@test -f $(RESULTS_DIR)/$(CLOCK_STAGE).odb || { echo "no $(CLOCK_STAGE).odb"; exit 1; }
 	$(CHECK_CLOCKS) -- $(PNR_EXE) -exit
 
 check-clocks-cases:

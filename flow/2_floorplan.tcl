@@ -49,7 +49,8 @@ proc macro_bottom {bottom} {
 # Lower left x of a macro column, from the west core edge on the site grid
 proc column_x {column} {
   set pitch [expr {ceil(($::sram_width + $::channel) / $::site_width) * $::site_width}]
-  return [expr {round(($::core_x0 + $column * $pitch) * 200) / 200.0}]
+  set west [expr {ceil($::env(MACRO_WEST_GAP) / $::site_width) * $::site_width}]
+  return [expr {round(($::core_x0 + $west + $column * $pitch) * 200) / 200.0}]
 }
 
 set south_bank_y [macro_bottom [expr {$core_y0 + $::env(SOUTH_LOGIC_HEIGHT)}]]

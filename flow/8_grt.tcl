@@ -16,8 +16,13 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_stage 8_1_route
 
-# Repairs move cells, so the routes are redone around them
+# Antennas first, so that repair sees the loads and repeaters they add. The
+# SRAM pins carry the gate area of the run-time LEF, so nets into them are
+# judged too.
 global_route -start_incremental
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+
+# Repairs move cells, so the routes are redone around them
 repair_design -max_utilization $::env(MAX_REPAIR_UTILIZATION)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_utilization $::env(MAX_REPAIR_UTILIZATION)
@@ -25,11 +30,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_utilization $::env(MAX_REPAIR_UTILIZATION)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_2_congestion.rpt
-
-# The SRAM pins carry the gate area of the run-time LEF, so nets into them
-# are judged too.
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_antennas -report_file $reports/8_grt_antennas.rpt
+
 check_placement -verbose -report_file_name $reports/8_grt_placement.rpt
 
 estimate_parasitics -global_routing

@@ -13,6 +13,16 @@ detailed_route \
   -output_drc $reports/9_route_drc.rpt \
   -verbose 1
 
+# Sign-off reads antenna ratios a few percent above the router's, so nets
+# within the margin of a limit get another repair and route.
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_ROUTED_MARGIN)
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+  -output_drc $reports/9_route_drc.rpt \
+  -verbose 1
+
 set faults [finish_route]
 puts "router markers left: $faults"
 set opens [check_wiring]

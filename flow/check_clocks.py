@@ -107,7 +107,7 @@ def read_report(report, mode):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--stage", required=True, help="saved stage, such as 10_finish")
+    parser.add_argument("--stage", required=True, help="saved stage, such as 11_finish")
     parser.add_argument("--spef", default="", help="parasitics; placement estimates without")
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--out", required=True)

@@ -27,27 +27,19 @@ if {$::env(CHECK_SPEF) ne ""} {
 set out [open $output w]
 puts $out "mode $mode corner $corner stage $::env(CHECK_STAGE)"
 
-# Each register and macro clock pin belongs to the tree of the scan mux that
-# feeds it, found by walking back through the tree's buffers and gates.
-proc mux_domain {name} {
-  if {[regexp {u_core_clock\.u_mux\.u_cell$} $name]} {
-    return core
-  }
-  if {[regexp {g_group\\?\[([0-9])\\?\]\.u_clock\.u_mux\.u_cell$} $name -> group]} {
-    return fe$group
-  }
-  if {[regexp {u_mrg_clock\.u_mux\.u_cell$} $name]} {
-    return mrg
-  }
-  return ""
-}
+# Each register and macro clock pin belongs to the tree of the domain whose
+# clock port feeds it. The walk goes back through the tree's buffers and
+# gates, and through the functional input of every scan mux (copies that
+# repair made included), to a port.
+set port_trees {clk_core core clk_fe0 fe0 clk_fe1 fe1 clk_mrg mrg}
 
 proc tree_of {iterm} {
   set visited {}
   while {1} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      return "unconnected"
+      set result "unconnected"
+      break
     }
     set key [$net getName]
     if {[info exists ::tree_memo($key)]} {
@@ -62,25 +54,30 @@ proc tree_of {iterm} {
       }
     }
     if {$driver eq "NULL"} {
-      set result "port"
+      set ports [$net getBTerms]
+      if {[llength $ports] == 1 && [dict exists $::port_trees [[lindex $ports 0] getName]]} {
+        set result [dict get $::port_trees [[lindex $ports 0] getName]]
+      } else {
+        set result "undriven"
+      }
       break
     }
     set inst [$driver getInst]
-    set domain [mux_domain [$inst getName]]
-    if {$domain ne ""} {
-      set result $domain
-      break
-    }
+    set master [[$inst getMaster] getName]
     set next "NULL"
-    foreach pin_name {CLK A} {
-      set candidate [$inst findITerm $pin_name]
-      if {$candidate ne "NULL"} {
-        set next $candidate
-        break
+    if {[string match *__mux2_* $master]} {
+      set next [$inst findITerm A0]
+    } else {
+      foreach pin_name {CLK A} {
+        set candidate [$inst findITerm $pin_name]
+        if {$candidate ne "NULL"} {
+          set next $candidate
+          break
+        }
       }
     }
     if {$next eq "NULL"} {
-      set result "through [[$inst getMaster] getName]"
+      set result "through $master"
       break
     }
     set iterm $next
@@ -100,7 +97,7 @@ foreach clock [get_clocks *] {
   array unset latest_pin
   array unset earliest_pin
   array unset count
-  foreach pin [all_registers -clock $clock -rise_clock -clock_pins] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     set pin_clocks [lmap item [get_property $pin clocks] {get_name $item}]
     if {[lsearch -exact $pin_clocks $name] < 0} {
       continue

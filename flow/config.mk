@@ -41,6 +41,11 @@ export CENTRE_HEIGHT = 664
 # add about 1,100.
 export MACRO_CHANNEL = 200
 export MACRO_MIN_GAP = 60
+# The SRAMs block met4 too, so a bank flush with the west core edge leaves
+# the west end of the centre band reachable only through the first channel.
+# Nets from there to the outer bands ran 2.5 to 3.3 mm for 0.5 mm of height
+# and broke the slew limit. A channel along the west edge takes them.
+export MACRO_WEST_GAP = 200
 export MACRO_EAST_GAP = 150
 
 # Macro top edges sit 0.8 um above a multiple of 6.9 um, where the SRAM's
@@ -83,8 +88,9 @@ export MAX_REPAIR_UTILIZATION = 70
 export GRT_LAYER_ADJUSTMENTS = li1 0.9 met1 0.3 met2 0.2 met3 0.2 met4 0.2
 
 # Clock trees
-# The tree builder branches in two at every level, so wide clusters and long
-# hops between buffers keep its depth down. The sink slew aim at the slow
+# The tree builder branches in two at every level, so wide clusters, long
+# hops between buffers and a loose slew aim above the leaves (load ratio)
+# keep its depth down. The sink slew aim at the slow
 # corner (4/5 of the limit given) keeps clock pins near 0.13 ns at the typical
 # corner, under its 0.15 ns limit. Skew is held well inside the 0.6 ns budget,
 # since routing and the fast corner add to it.
@@ -93,8 +99,8 @@ export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 48
 export CTS_CLUSTER_DIAMETER = 150
-export CTS_BUFFER_DISTANCE = 1000
-export CTS_LOAD_RATIO = 1.0
+export CTS_BUFFER_DISTANCE = 1500
+export CTS_LOAD_RATIO = 2.0
 export CTS_MAX_SKEW = 0.35
 export CTS_MAX_SINK_SLEW = 0.26
 export HOLD_SLACK_MARGIN = 0.10
@@ -109,7 +115,15 @@ export GRT_CLOCK_LAYERS = met3-met4
 # run longer than the global estimate.
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30
+export ANTENNA_ROUTED_MARGIN = 10
 export DETAILED_ROUTE_ITERATIONS = 64
+
+# Timing ECO on the routed layout
+# The margins cover the step from the flow's nominal extraction to sign-off's
+# maximum and minimum RC, about 11% of the wire part of each path.
+export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 0.10
+export ECO_HOLD_MARGIN = 0.05
 
 # Finish
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \

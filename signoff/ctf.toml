@@ -15,10 +15,14 @@ sdc = ["constraints/ctf_func.sdc"]
 name = "shift"
 sdc = ["constraints/ctf_shift.sdc"]
 
-# The kit's model prints every access, so the bench uses a quiet one of the same timing
+# The kit's model prints every access, so the bench uses a quiet one of the
+# same timing. The kit's LEF gives the SRAM's inputs no gate area, so the
+# flow's run-time copy with 0.06 um2 on each input is the one whose antennas
+# are judged.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+lef = "build/flow/objects/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,27 @@
+# Timing ECO on the routed layout: repair on extracted wires, reroute the
+# touched nets, extract again, and keep only rounds that gain
+
+source flow/common.tcl
+
+load_stage_corners 9_route
+setup_timing_propagated
+
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_placement_padding -masters $::env(TIE_CELL_NAME) -left 1 -right 1
+
+repair_routed_timing \
+  -rounds $::env(ECO_ROUNDS) \
+  -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $extraction_rules]
+
+set faults [finish_route]
+puts "router markers left: $faults"
+set opens [check_wiring]
+puts "wiring faults: $opens"
+check_antennas -report_file $reports/10_eco_antennas.rpt
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage 10_eco
+
+write_db $results/10_eco.odb
