@@ -281,6 +281,19 @@ macro to its east and the port-1 control of the macro to its west (two of port
 bands. Soft blockages keep the channels free of cells. Macro top edges sit on
 the 6.9 um routing grid, so the band edges move by a few microns.
 
+At full size the 60 um channels proved too narrow. The SRAMs block met1 and
+met2 and most of met3, so every net between the logic bands crosses a bank
+row in a channel or on met4 over the macros. The first global route found
+1,228 tracks for 1,792 crossing nets and overflowed on 4% of the die, most of
+it over the bank rows. The channels are therefore 200 um wide. Because the
+SRAMs block met4 as well, a bank flush with the west core edge left the west
+end of the centre band reachable only through the first channel, and nets
+from there to the outer bands ran up to 3.3 mm. A 200 um channel therefore
+runs along the west edge too. The columns start at x = 210, 1,093, 1,977 and
+2,860 um, and each bank row ends at 3,543 um, 157 um from the east core edge.
+The buffer SRAMs stand 200 um apart as well, at x = 1,984 and 2,867 um. The
+gap of at least 60 um remains the rule for any two macros.
+
 The tracklet buffer's SRAMs stand at the east end of the centre band,
 orientation R0, centred in the band, 60 um apart and 150 um from the east core
 edge (x of about 1,794 and 2,537 um). Their read ports face north and east and
