@@ -585,7 +585,8 @@ module ctf_link_stage
 
   always_comb begin
     slot_plus = {1'b0, issue_slot} + 4'd1;
-    slot_more = slot_plus != walk_counts[issue_position];
+    // Positions past the window are never issued, and read as empty
+    slot_more = slot_plus != (issue_position < 3'(WINDOW) ? walk_counts[issue_position] : '0);
     following_position = issue_position;
     for (int j = WINDOW - 1; j >= 0; j--) begin
       if (3'(j) > issue_position && walk_counts[j] != '0) begin
