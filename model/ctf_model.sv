@@ -277,6 +277,7 @@ package ctf_model;
         return low >= -2 && high <= 2 && low <= high;
       end
       32'h0013: return data[3:0] >= 2 && data[3:0] <= 8;
+      32'h0014, 32'h0015: return data < PHASES;
       default: return 1;
     endcase
   endfunction

@@ -205,6 +205,7 @@ module ctf_tb;
   logic link_valid [GROUPS];
   logic link_first [GROUPS];
   logic [BEAT_W-1:0] link_data [GROUPS];
+  int gap_position [GROUPS][$];
 
   assign fe0_valid = link_valid[0];
   assign fe0_first = link_first[0];
@@ -213,8 +214,16 @@ module ctf_tb;
   assign fe1_first = link_first[1];
   assign fe1_data = link_data[1];
 
+  // A gap is one cycle with valid low before the given beat, carrying a marker flag and junk that must be ignored
   function automatic void drive_link(int group);
     if (!clocks_started) return;
+    if (gap_position[group].size() > 0 && gap_position[group][0] == link_frame[group] * BEATS + link_beat[group]) begin
+      void'(gap_position[group].pop_front());
+      link_valid[group] = 1'b0;
+      link_first[group] = 1'b1;
+      link_data[group] = ~link_data[group];
+      return;
+    end
     if (link_beat[group] == 0) link_current[group] = stream[group].fetch(link_frame[group]);
     link_valid[group] = link_current[group].valid[link_beat[group]];
     link_first[group] = link_current[group].first[link_beat[group]];
@@ -255,8 +264,8 @@ module ctf_tb;
   always @(negedge rst_mrg_n) merger_reset_seen = 1;
 
   always @(posedge clk_mrg) begin
-    if (x_armed[DOMAIN_MRG] && ($isunknown(mrg_valid) || (mrg_valid === 1'b1 && $isunknown(mrg_data)))) begin
-      error("mrg_valid or mrg_data is unknown");
+    if (x_armed[DOMAIN_MRG] && mrg_valid === 1'b1 && $isunknown(mrg_data)) begin
+      error("mrg_data is unknown while mrg_valid is high");
     end
     if (x_armed[DOMAIN_MRG] && last_valid && !last_ready && !merger_reset_seen && rst_mrg_n === 1'b1) begin
       if (mrg_valid !== 1'b1 || mrg_data !== last_data) begin
@@ -296,6 +305,7 @@ module ctf_tb;
       return;
     end
     if (!pending.exists(tag)) begin
+      if (optional_tag.exists(tag)) return;
       error($sformatf("read-back with no command waiting: %s", record_text(record)));
       return;
     end
@@ -319,10 +329,14 @@ module ctf_tb;
   int pass_word;
   int pass_errors;
 
+  // Every bit of the bus both rises and falls within a few words, so a stuck stage bit shows
   function automatic logic [131:0] pass_pattern(int count);
-    logic [31:0] value;
-    value = count;
-    return {value, ~value, value ^ 32'hA5A5_5A5A, value * 32'h9E37_79B9, value[2:0] ^ 3'b101, 1'(count % 7 != 3)};
+    logic [63:0] value;
+    value = 64'(count) * 64'h9E37_79B9_7F4A_7C15;
+    value ^= value >> 29;
+    value *= 64'hBF58_476D_1CE4_E5B9;
+    value ^= value >> 32;
+    return {value, ~value[31:0], value[63:32] ^ 32'hA5A5_5A5A, value[2:0] ^ 3'b101, 1'(count % 7 != 3)};
   endfunction
 
   always @(negedge clk_mrg) begin
@@ -344,16 +358,66 @@ module ctf_tb;
     pass_driven++;
   end
 
-  // No output of a running domain goes unknown once its reset has acted
+  // Control outputs known from KNOWN_CYCLES cycles of their clock after each reset release. The check counts
+  // edges of the output's own clock with its resets high, so it holds after every reset of a run and not only
+  // the first. Reports stop after a few, since an unknown output repeats every cycle.
+  localparam int KNOWN_CYCLES = 8;
+  bit reset_seen [4];
+  int released_cycles [4];
+  int pass_cycles;
+  int unknown_reports;
+
+  always @(negedge rst_core_n) reset_seen[DOMAIN_CORE] = 1;
+  always @(negedge rst_fe0_n) reset_seen[DOMAIN_FE0] = 1;
+  always @(negedge rst_fe1_n) reset_seen[DOMAIN_FE1] = 1;
+  always @(negedge rst_mrg_n) reset_seen[DOMAIN_MRG] = 1;
+
+  function automatic void count_released(int domain, logic reset_n);
+    if (reset_n !== 1'b1 || !reset_seen[domain]) released_cycles[domain] = 0;
+    else if (released_cycles[domain] < KNOWN_CYCLES) released_cycles[domain]++;
+  endfunction
+
+  function automatic bit known_due(int domain);
+    return released_cycles[domain] >= KNOWN_CYCLES;
+  endfunction
+
+  function automatic void check_known(string name, logic [3:0] value, int width);
+    if (!$isunknown(value)) return;
+    errors++;
+    unknown_reports++;
+    if (unknown_reports <= 5) begin
+      $error("%s is %s at %0.1f ns, %0d cycles or more after its resets were released", name,
+             width == 1 ? $sformatf("%b", value[0]) : $sformatf("%b", value), $realtime, KNOWN_CYCLES);
+    end
+  endfunction
 
   always @(negedge clk_core) begin
-    if (x_armed[DOMAIN_CORE] && $isunknown(stop_ack_core)) error("stop_ack_core is unknown");
+    count_released(DOMAIN_CORE, rst_core_n);
+    if (known_due(DOMAIN_CORE)) check_known("stop_ack_core", {3'b0, stop_ack_core}, 1);
     if (x_armed[DOMAIN_CORE] && $isunknown(scan_out)) error("scan_out is unknown");
   end
 
-  always @(negedge link_source[0]) if (x_armed[DOMAIN_FE0] && $isunknown(stop_ack_fe0)) error("stop_ack_fe0 is unknown");
-  always @(negedge link_source[1]) if (x_armed[DOMAIN_FE1] && $isunknown(stop_ack_fe1)) error("stop_ack_fe1 is unknown");
-  always @(negedge clk_mrg) if (x_armed[DOMAIN_MRG] && $isunknown(stop_ack_mrg)) error("stop_ack_mrg is unknown");
+  // A link's acknowledge also comes from the core side, so both of its resets count
+  always @(negedge clk_fe0) begin
+    count_released(DOMAIN_FE0, rst_fe0_n);
+    if (known_due(DOMAIN_FE0) && known_due(DOMAIN_CORE)) check_known("stop_ack_fe0", {3'b0, stop_ack_fe0}, 1);
+  end
+
+  always @(negedge clk_fe1) begin
+    count_released(DOMAIN_FE1, rst_fe1_n);
+    if (known_due(DOMAIN_FE1) && known_due(DOMAIN_CORE)) check_known("stop_ack_fe1", {3'b0, stop_ack_fe1}, 1);
+  end
+
+  // The pass-through has no reset; the bench drives its input from the first merger cycle
+  always @(negedge clk_mrg) begin
+    count_released(DOMAIN_MRG, rst_mrg_n);
+    if (known_due(DOMAIN_MRG)) begin
+      check_known("mrg_valid", {3'b0, mrg_valid}, 1);
+      check_known("stop_ack_mrg", {3'b0, stop_ack_mrg}, 1);
+    end
+    if (pass_cycles > 3) check_known("pt_out_ctrl", pt_out_ctrl, 4);
+    else pass_cycles++;
+  end
 
   int next_tag;
   int counter [int];
@@ -929,6 +993,9 @@ module ctf_tb;
       int resume_frame;
       domain = group == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
       stop_frame = link_frame[group] + 1;
+
+      // An idle cycle late in the frame, so the link must finish the frame across it before its gate closes
+      gap_position[group].push_back(stop_frame * BEATS + 12);
       wait_beat(group, stop_frame, 8);
       set_stop(domain, 1'b1);
       wait_ack(domain, 1'b1, 40 * link_period);
@@ -957,6 +1024,27 @@ module ctf_tb;
         resume_frame = stop_frame + hold_frames;
         wait_beat(0, resume_frame, 6);
       end
+      set_stop(DOMAIN_CORE, 1'b0);
+      wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
+      expected_restarts++;
+      board.begin_segment(stop_frame + 3, settings);
+    endtask
+
+    task core_stop_at_config(int hold_frames, output int stop_frame, output int resume_frame);
+      ctf_command commands [$];
+      ctf_frame frame;
+      stop_frame = link_frame[0] + 1;
+      commands.push_back(read_command(ADDRESS_ID));
+      commands.push_back(read_command(ADDRESS_TIME_WINDOW));
+      frame = command_frame(commands, 0);
+      foreach (commands[i]) optional_tag[commands[i].tag] = 1;
+      frame.index = stop_frame + 1;
+      stream[0].place(frame);
+      wait_beat(0, stop_frame, BEATS - 1);
+      set_stop(DOMAIN_CORE, 1'b1);
+      wait_ack(DOMAIN_CORE, 1'b1, 80 * core_period);
+      resume_frame = stop_frame + hold_frames;
+      wait_beat(0, resume_frame, 6);
       set_stop(DOMAIN_CORE, 1'b0);
       wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
       expected_restarts++;
@@ -1003,6 +1091,13 @@ module ctf_tb;
       bring_up(wide ? PEDESTALS_SPARSE : PEDESTALS_FULL, 300.0, first_bin);
       read_stage_load(load_start);
       first_bin = now_bin() + 3;
+
+      // Idle cycles inside frames and before a marker; each moves later markers by 1.25 core cycles
+      if (wide) begin
+        gap_position[1].push_back((first_bin + 20) * BEATS + 5);
+        gap_position[0].push_back((first_bin + 30) * BEATS + 9);
+        gap_position[1].push_back((first_bin + 40) * BEATS);
+      end
       last_bin = first_bin + (wide ? 120 : 150);
       scene.add_tracks(first_bin, last_bin, wide ? 3.8 : 3.9, wide ? 1.8 : 0.8, 1.5);
       ready_mode = READY_RANDOM;
@@ -1019,7 +1114,7 @@ module ctf_tb;
       int resume_frame;
       int merger_frame;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-      scene.add_tracks(first_bin, first_bin + 300, 3.4, 0.8, 1.5);
+      scene.add_tracks(first_bin, first_bin + 520, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 95;
       wait_beat(0, first_bin + 25, 0);
@@ -1035,13 +1130,20 @@ module ctf_tb;
       dropped_minimum[0] = 10;
       dropped_minimum[1] = 10;
       wait_frames(25);
-      note("stopping the merger domain");
+      // Long enough to fill the buffer and stall the stages for some 20 bins, short of the skip limit
+      note("stopping the merger domain until the buffer is full");
       merger_frame = now_bin();
       set_stop(DOMAIN_MRG, 1'b1);
       wait_ack(DOMAIN_MRG, 1'b1, 40 * merger_period);
-      wait_frames(60);
+      wait_frames(220);
       set_stop(DOMAIN_MRG, 1'b0);
       wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
+
+      // A core stop requested one link cycle before a configuration frame, which the drain may skip or let run
+      wait_frames(25);
+      note("stopping the core as a configuration frame arrives");
+      core_stop_at_config(8, stop_frame, resume_frame);
+      add_core_outage("stop of the core at a configuration frame", stop_frame, resume_frame, 0);
       finish_run();
       check_status();
       note($sformatf("stop and restart took %0.0f core cycles", $realtime / core_period));
@@ -1418,7 +1520,7 @@ module ctf_tb;
       finish_run();
     endtask
 
-    // Lets a link clock vanish at mid-frame and come back at mid-frame some frames later
+    // Lets a link clock vanish at mid-frame and come back at mid-frame some frames later, out of step with the beat it lost
     task lose_link(int group, int lost_frames, bit with_request, output int lost_frame, output int back_frame);
       int domain;
       domain = group == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
@@ -1434,6 +1536,9 @@ module ctf_tb;
       back_frame = lost_frame + lost_frames;
       wait_beat(group, back_frame, 5);
       link_enable[group] = 1;
+
+      // Without a stop the link cannot see the gap, and the marker that follows it is one framing error
+      if (!with_request) expected_framing[group]++;
       if (with_request) begin
         hold_ack(domain, 1'b1, 3 * 20 * core_period);
         back_frame = link_frame[group] + 1;
@@ -1454,6 +1559,7 @@ module ctf_tb;
       ctf_frame frame;
       int index;
       int old_pedestal;
+      int lost_beat;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
       scene.add_tracks(first_bin, first_bin + 230, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
@@ -1519,7 +1625,9 @@ module ctf_tb;
           #(3 * core_period);
           lost_frame = link_frame[1];
           @(negedge link_source[1]);
+          #0.05;
           link_enable[1] = 0;
+          lost_beat = driven_beat[1];
           group_blocked[1] = 1;
         end
         wait_commands(commands, index, 40);
@@ -1541,9 +1649,10 @@ module ctf_tb;
       board.begin_segment(stop_frame + 3, settings);
       add_core_outage("stop of the core during the outage", stop_frame, resume_frame, 0);
       back_frame = link_frame[1] + 1;
-      wait_beat(1, back_frame, 5);
+      wait_beat(1, back_frame, (lost_beat + BEATS / 2) % BEATS);
       link_enable[1] = 1;
       group_blocked[1] = 0;
+      expected_framing[1]++;
       add_outage("loss of link 1 after a write", 0, 1, bin_of(1, lost_frame - 1), bin_of(1, lost_frame),
                  bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
       wait_frames(3);
@@ -1567,6 +1676,7 @@ module ctf_tb;
       ctf_command second [$];
       ctf_frame frame;
       int index;
+      int back_frame;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
       scene.add_tracks(first_bin, first_bin + 230, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
@@ -1621,6 +1731,10 @@ module ctf_tb;
       commands.push_back(write_command(ADDRESS_ID, 1));
       commands.push_back(write_command(ADDRESS_BIN, 1));
       commands.push_back(write_command(ADDRESS_GROUP_BASE + GROUP_FRAMING, 1));
+      commands.push_back(write_command(ADDRESS_OFFSET0, PHASES));
+      commands.push_back(write_command(ADDRESS_OFFSET1, 31));
+      commands.push_back(read_command(ADDRESS_OFFSET0));
+      commands.push_back(read_command(ADDRESS_OFFSET1));
       begin
         ctf_command empty = new(OPERATION_NONE, ADDRESS_ID, 0);
         ctf_command other = new(3, ADDRESS_ID, 0);
@@ -1660,6 +1774,25 @@ module ctf_tb;
       wait_beat(0, index + 8, 0);
       commands.delete();
 
+      // A marker where none is due aborts the frame in progress, data or configuration, and the marker that was due
+      // is then a second framing error. Both cost group 0 its bin.
+      note("markers inside a data frame and a configuration frame");
+      frame = new(FRAME_CUSTOM);
+      frame.first[0] = 1;
+      frame.first[4] = 1;
+      index = place_frame(frame, 2);
+      expected_framing[0] += 2;
+      wait_beat(0, index + 3, 0);
+      commands.push_back(read_command(ADDRESS_ID));
+      commands.push_back(read_command(ADDRESS_BIN));
+      frame = command_frame(commands, 0);
+      frame.first[4] = 1;
+      foreach (commands[i]) forbidden_tag[commands[i].tag] = 1;
+      index = place_frame(frame, 2);
+      expected_framing[0] += 2;
+      wait_beat(0, index + 6, 0);
+      commands.delete();
+
       // A frame that arrives while the last one still executes is dropped and counted
       note("configuration frame while busy");
       for (int i = 0; i < COMMANDS_PER_FRAME; i++) commands.push_back(read_command(ADDRESS_GROUP_BASE + 256 + GROUP_THRESHOLD));
@@ -1689,6 +1822,30 @@ module ctf_tb;
           commands.delete();
         end
       join
+
+      // A configuration frame cut short by the loss of clk_fe0 gives no record and no count. The link takes
+      // beats 0 to 6, then beats 10 to 15 of a later frame, and the marker after them is a framing error.
+      wait_frames(6);
+      note("configuration frame cut short by the loss of clk_fe0");
+      commands.push_back(write_command(ADDRESS_PEAK_THRESHOLD, core_value[ADDRESS_PEAK_THRESHOLD] + 1));
+      commands.push_back(read_command(ADDRESS_ID));
+      frame = command_frame(commands, 0);
+      foreach (commands[i]) forbidden_tag[commands[i].tag] = 1;
+      index = place_frame(frame, 2);
+      wait_beat(0, index, 7);
+      link_enable[0] = 0;
+      group_blocked[0] = 1;
+      back_frame = index + 5;
+      wait_beat(0, back_frame, 10);
+      link_enable[0] = 1;
+      group_blocked[0] = 0;
+      expected_framing[0]++;
+      add_outage("loss of link 0 in a configuration frame", 1, 0, index + 1, index + 1, back_frame + 1, back_frame + 2);
+      wait_frames(4);
+      commands.delete();
+      commands.push_back(read_command(ADDRESS_PEAK_THRESHOLD));
+      run_commands(commands);
+      commands.delete();
       finish_run();
     endtask
 
@@ -1700,6 +1857,7 @@ module ctf_tb;
 
     task run_asym();
       int first_bin;
+      int straight_bin;
       int segment_start;
       int clean_bin;
       ctf_command commands [$];
@@ -1716,13 +1874,22 @@ module ctf_tb;
       ready_percent = 90;
       wait_beat(0, clean_bin + 30, 0);
 
+      // Straight tracks in every bin while the window changes to 0..+2. Both windows link them alike, so the model
+      // keeps the old one until they end, but a stage that takes up the new window must not meet claims left in
+      // its table rows from eight bins before. At window -2..0 each stage waits for the one below to finish bin
+      // T + 2, so the last stage runs well behind, and the tracks start 30 bins before the write.
+      straight_bin = now_bin() + 3;
+      for (int b = straight_bin; b < straight_bin + 50; b++) scene.add_track(b, 0.0, 3.0 + 6.0 * (b % 5), 0.0, 0, ROWS - 1, 260);
+      scene.live(straight_bin - 2, straight_bin + 52);
+      wait_beat(0, straight_bin + 30, 0);
+
       // Window 0..+2
       settings.dt_lo = 0;
       settings.dt_hi = 2;
       commands.delete();
       settings_commands(commands);
       run_commands(commands);
-      segment_start = now_bin() + 2;
+      segment_start = straight_bin + 56;
       board.begin_segment(segment_start, settings);
       for (int b = segment_start + 4; b < segment_start + 90; b += 6) add_slope_track(b, 2, 0, ROWS - 1);
       scene.add_track_set(segment_start + 4, segment_start + 90, 0.8, 0.0, 1.8, 1.2, 15, 0);
@@ -1781,6 +1948,13 @@ module ctf_tb;
       scene.add_tracks(first_bin, first_bin + 10, 1.0, 0.8, 1.5);
       for (int p = 1; p < PADS; p += 3) scene.add_peak(first_bin + 30, 2, p, 200 + 7 * p);
       for (int p = 0; p < 30; p += 3) scene.add_peak(first_bin + 36, 5, p, 180 + 5 * p);
+
+      // A track whose last cluster on row 7 holds more than 8191 counts, so its charge field saturates
+      scene.add_track(first_bin + 44, 0.0, 16.0, 0.0, 0, ROWS - 2, 260);
+      for (int dt = -1; dt <= 1; dt++) begin
+        for (int dp = -1; dp <= 1; dp++) scene.add(first_bin + 44 + dt, ROWS - 1, 16 + dp, dt == 0 && dp == 0 ? 1000 : 915);
+      end
+      scene.live(first_bin + 40, first_bin + 48);
       wait_beat(0, first_bin + 60, 0);
 
       // Chain-table burst with the widest window: row 3 full in one bin, row 4 full in five bins, row 2 quiet
@@ -1800,8 +1974,10 @@ module ctf_tb;
                                                   random.span(-1.0, 1.0), 5, ROWS - 1, 250);
       wait_beat(0, burst_bin + 30, 0);
 
-      // A merger stop longer than the buffer covers at the design point
+      // A merger stop longer than the buffer covers at the design point. With min_length 2 every stage from 1 up
+      // sends tracklets, so each of them stalls on the full buffer and must skip. Stage 0 never sends one.
       settings.set_defaults();
+      settings.min_length = 2;
       commands.delete();
       settings_commands(commands);
       run_commands(commands);
@@ -1823,12 +1999,24 @@ module ctf_tb;
       begin
         int skipped;
         skipped = 0;
-        for (int k = 0; k < STAGES; k++) skipped += counter[ADDRESS_SKIPPED + k];
+        for (int k = 0; k < STAGES; k++) begin
+          skipped += counter[ADDRESS_SKIPPED + k];
+          if (k > 0 && counter[ADDRESS_SKIPPED + k] == 0) error($sformatf("stage %0d skipped no bin during a merger stop beyond the buffer's reach", k));
+        end
         note($sformatf("%0d seed bins skipped during the merger stop", skipped));
-        if (skipped == 0) error("no stage skipped a bin during a merger stop beyond the buffer's reach");
       end
       for (int r = 0; r < ROWS; r++) if (board.model_overflow(r) > 0) note($sformatf("row %0d lost %0d clusters to overflow", r, board.model_overflow(r)));
       if (board.model_overflow(2) != 3 || board.model_overflow(5) != 2) error("the overflow case did not give 3 and 2 lost clusters in the model");
+      begin
+        int saturated;
+        saturated = 0;
+        foreach (board.segment[s]) begin
+          foreach (board.segment[s].finder.tracklets[STAGES - 1].item[i]) begin
+            if (board.segment[s].finder.tracklets[STAGES - 1].item[i].last_charge == 8191) saturated++;
+          end
+        end
+        if (saturated == 0) error("the model has no tracklet whose last charge saturates");
+      end
     endtask
 
     task run_stop_all();
@@ -1924,7 +2112,7 @@ module ctf_tb;
       int resume_beat;
       link_jitter_ps = 150;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
-      scene.add_tracks(first_bin, first_bin + 200, 3.4, 0.8, 1.5);
+      scene.add_tracks(first_bin, first_bin + 320, 3.4, 0.8, 1.5);
       ready_mode = READY_RANDOM;
       ready_percent = 90;
       wait_beat(0, first_bin + 25, 0);
@@ -1936,6 +2124,14 @@ module ctf_tb;
       add_core_outage("stop of 1,010 periods", stop_frame, resume_frame, resume_beat >= 3 && resume_beat <= 12);
       wait_frames(4);
       check_phases();
+
+      // Short stops whose restart falls on every part of a frame, so that a marker meets the end of the restart gap
+      for (int step = 0; step < 9; step++) begin
+        wait_frames(6);
+        core_stop(0, 400.0 + 22.2 * step, stop_frame, resume_frame);
+        resume_beat = driven_beat[0];
+        add_core_outage($sformatf("stop %0d of the sweep", step), stop_frame, resume_frame, resume_beat >= 3 && resume_beat <= 12);
+      end
 
       // A stop that leaves a stale frame in each FIFO; only frames after the restart count
       wait_frames(30);
@@ -1988,7 +2184,13 @@ module ctf_tb;
       dropped_minimum[g] = 0;
       phase_seen[g] = 0;
     end
-    for (int d = 0; d < 4; d++) x_armed[d] = 0;
+    for (int d = 0; d < 4; d++) begin
+      x_armed[d] = 0;
+      reset_seen[d] = 0;
+      released_cycles[d] = 0;
+    end
+    pass_cycles = 0;
+    unknown_reports = 0;
     expected_bad_check = 0;
     expected_busy_drop = 0;
     expected_restarts = 0;
