@@ -29,7 +29,7 @@ export SRAM_LEF := $(OBJECTS_DIR)/$(SRAM_NAME).lef
 export SET_RC_FILE := $(OBJECTS_DIR)/setRC.tcl
 
 .PHONY: all synth floorplan scan place resize stitch cts grt route eco finish gds check-clocks check-clocks-cases unit-cells core-size pnr-script \
-  check-floorplan check-floorplan-cases image clean-flow FORCE
+  check-floorplan check-floorplan-cases image doc-image clean-flow FORCE
 
 all: resize
 
@@ -102,9 +102,10 @@ $(eval $(call stamp,8_grt,$(RESULTS_DIR)/7_cts.odb $(SDC_FILES) flow/8_grt.tcl \
   DIODE_CELL ANTENNA_RATIO_MARGIN))
 $(eval $(call stamp,9_route,$(RESULTS_DIR)/8_grt.odb flow/9_route.tcl $(LAYOUT_VIEWS),\
   FAST_LIB GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  DETAILED_ROUTE_ITERATIONS DIODE_CELL ANTENNA_ROUTED_MARGIN))
+  DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_MIN_LAYER DIODE_CELL ANTENNA_ROUTED_MARGIN))
 $(eval $(call stamp,10_eco,$(RESULTS_DIR)/9_route.odb $(SDC_FILES) flow/10_eco.tcl \
-  $(LAYOUT_VIEWS),FAST_LIB ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
+  $(LAYOUT_VIEWS),FAST_LIB GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS DETAILED_ROUTE_MIN_LAYER MAX_ROUTING_LAYER \
+  ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
 $(eval $(call stamp,11_finish,$(RESULTS_DIR)/10_eco.odb $(SDC_FILES) flow/11_finish.tcl \
   $(LAYOUT_VIEWS),FAST_LIB FILL_CELLS PHYSICAL_CELLS))
 
@@ -201,6 +202,10 @@ $(REPORTS_DIR)/final.png: $(RESULTS_DIR)/11_finish.odb flow/image.tcl
 	IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/image_final.log 2>&1
 
+# The README's picture, made small from the routed one (ImageMagick)
+doc-image: $(REPORTS_DIR)/final.png
+	convert $< -resize 480x -blur 0x0.6 -colors 16 doc/images/ctf_routed.png
+
 # Clock insertion, skew, recovery and removal in both modes at every corner,
 # and the same reports judged against limits that they must fail
 CLOCK_STAGE ?= 11_finish
@@ -230,19 +235,54 @@ pnr-script:
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/logs $(FLOW_DIR)/stamps
 
+# Scan shift of the routed netlist, and the case that breaks one chain link
+scan-shift:
+	@test -f $(RESULTS_DIR)/final.v || { echo "no final.v"; exit 1; }
+	tests/scan/run_scan_shift.sh $(RESULTS_DIR)/final.v
+
+scan-shift-cases:
+	@test -f $(RESULTS_DIR)/final.v || { echo "no final.v"; exit 1; }
+	tests/cases/scan_broken_link.sh $(RESULTS_DIR)/final.v
+
+# Equivalence of the routed netlist with the RTL, and the failing case
+eqcheck:
+	@test -f $(RESULTS_DIR)/final.v || { echo "no final.v"; exit 1; }
+	STAGES=$(RESULTS_DIR)/1_synth_stages tools/eqcheck.sh $(RESULTS_DIR)/final.v build/eqcheck/final
+
+eqcheck-cases:
+	STAGES=$(RESULTS_DIR)/1_synth_stages tools/eqcheck_swapped_bit.sh $(RESULTS_DIR)/1_synth.v \
+	  build/eqcheck/swapped_bit
+
 # Sign-off and continuous integration
 SIGNOFF_CONFIG := signoff/ctf.toml
 CI_DIR := build/ci
+LAYOUT_CHECKS := sdc,constrained,exceptions,macros,placement,grid,routing,antenna,slack
 
-.PHONY: ci ci-function ci-early unit-tests
+.PHONY: ci ci-function ci-early ci-layout signoff unit-tests scan-shift scan-shift-cases \
+  eqcheck eqcheck-cases
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
+	  --out $(CI_DIR)/function
 
 ci-early: $(RESULTS_DIR)/5_resize.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/5_resize.def -j 4 --out $(CI_DIR)/early
 
-ci: ci-function resize check-floorplan check-floorplan-cases ci-early
+# Constraints, macros, placement, supplies, routing, antennas and slack of
+# the routed layout; misses count only where signoff/pending lists them
+ci-layout: $(RESULTS_DIR)/11_finish.odb
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j 4 --out $(CI_DIR)/layout
+
+ci: ci-function finish check-floorplan check-floorplan-cases ci-early ci-layout scan-shift \
+  scan-shift-cases eqcheck
+
+# Everything from a clean checkout to GDS, the whole sign-off and the
+# project's own checks; it runs outside CI.
+signoff: gds check-floorplan check-floorplan-cases scan-shift scan-shift-cases eqcheck \
+  eqcheck-cases image
+	$(MAKE) check-clocks
+	$(MAKE) check-clocks-cases
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ctf
 
 unit-tests:
 	for script in tests/unit/run_*.sh; do bash $$script || exit 1; done

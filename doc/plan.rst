@@ -617,16 +617,29 @@ about 21 um2 per flop and 8.5 um2 for the other cells, synthesis gives about
 the clock trees and repair about 6,000 cells or 0.09 mm2, which brings the
 standard cells to about 1.4 mm2. Every flop becomes its scan twin before
 placement, which adds about 6 um2 a flop (sky130_fd_sc_hd__sdfxtp_1 is 26.3 um2
-against 20.0 um2 for sky130_fd_sc_hd__dfxtp_1), or about 0.18 mm2. The outline
-below keeps the 1.4 mm2 of the estimates. Each SRAM is 683.1 x 416.54 um (0.2845 mm2), so
-the ten of them take 2.845 mm2.
+against 20.0 um2 for sky130_fd_sc_hd__dfxtp_1), or about 0.18 mm2. Each SRAM is 683.1 x 416.54 um (0.2845 mm2), so the ten of them take
+2.845 mm2.
+
+The first synthesis came out at 135,769 cells with 44,471 flops, 1.58 times
+the estimate (the link stage 3.6 times, because its 64 x 22-bit claim and
+chain table are flops, and the bank 3.45 times, for its six combinational
+count lookups). At the RTL freeze synthesis gives 136,348 cells with 44,498
+flops and 2.151 mm2 of standard cells at scan area, and the taps 0.103 mm2.
+Placement repair then adds about 62,500 buffers for setup, so the routed
+block holds 205,256 cells besides taps and fillers. The outline below is
+therefore sized from the first synthesis, not from the estimates.
 
 Outline
 ~~~~~~~
 
 At 56% starting utilization, counting standard cells, taps and macros over the
-core, the core needs (1.4 + 2.845) / 0.56 = 7.58 mm2. On a 3:2 rectangle this
-is 3,372 x 2,248 um, which we round to 3,370 x 2,250 um. The bands follow from
+core, the estimates needed (1.4 + 2.845) / 0.56 = 7.58 mm2, 3,370 x 2,250 um on
+a 3:2 rectangle. The first synthesis needs (2.14 + 0.10 + 2.845) / 0.56 =
+9.07 mm2, and the core is 3,690.12 x 2,458.88 um on the site and row grid (at
+the freeze the same rule gives 3,694.72 x 2,464.32 um; the outline stays, at
+56.1%). The band heights below are those of the estimate's outline; the flow
+keeps the band order and the SRAM rows, with the logic bands taking the extra
+height. The bands follow from
 it. The two bank rows take 833 um, the centre band takes 580 um (one buffer
 SRAM and two strips of about 80 um), and the two logic bands share the
 remaining 837 um. The south logic band is the densest at about 42% (ingest,

@@ -6,6 +6,10 @@ source flow/common.tcl
 load_stage_corners 9_route
 setup_timing_propagated
 
+# The database keeps the floorplan's layer range, which takes in li1, so the
+# routing layers of global routing are given again for the rerouted nets.
+set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
+
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_placement_padding -masters $::env(TIE_CELL_NAME) -left 1 -right 1
 
@@ -13,7 +17,9 @@ repair_routed_timing \
   -rounds $::env(ECO_ROUNDS) \
   -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $extraction_rules]
+  -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args [list -bottom_routing_layer $::env(DETAILED_ROUTE_MIN_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 
 set faults [finish_route]
 puts "router markers left: $faults"

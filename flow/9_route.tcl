@@ -7,7 +7,7 @@ load_stage_corners 8_grt
 set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
 
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -bottom_routing_layer $::env(DETAILED_ROUTE_MIN_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
   -output_drc $reports/9_route_drc.rpt \
@@ -17,7 +17,7 @@ detailed_route \
 # within the margin of a limit get another repair and route.
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_ROUTED_MARGIN)
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -bottom_routing_layer $::env(DETAILED_ROUTE_MIN_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
   -output_drc $reports/9_route_drc.rpt \

@@ -113,6 +113,10 @@ export GRT_SIGNAL_LAYERS = met1-met4
 export GRT_CLOCK_LAYERS = met3-met4
 # 30% below the antenna ratios leaves room for the detailed routes, which
 # run longer than the global estimate.
+# The detailed router keeps to met1 and up as well, reaching down to li1 only
+# inside pins. Repair rounds that let it route on li1 left 1.2 mm nets with
+# 4 to 5 ns of wire delay.
+export DETAILED_ROUTE_MIN_LAYER = met1
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30
 export ANTENNA_ROUTED_MARGIN = 10

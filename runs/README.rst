@@ -2,8 +2,10 @@ Runs
 ====
 
 Every figure below comes from the commit named in its row. Slack is the worst
-setup slack at ss_100C_1v60 with ideal clocks, 5% OCV and 3% setup
-uncertainty, after placement repair.
+setup slack on clk_core at ss_100C_1v60 with 5% OCV and 3% setup uncertainty:
+with ideal clocks after placement repair for runs 001 and 002, and on the
+flow's own extraction of the routed layout, propagated clocks, from run 003
+on. Hold is at ff_n40C_1v95.
 
 .. list-table::
    :header-rows: 1
@@ -35,3 +37,21 @@ uncertainty, after placement repair.
      - 0.1% of the die above 100% (estimate)
      - not routed
      - 5.53 (cells, taps and macros, 61% of the core)
+   * - first routed layouts A to D (record 003)
+     - 1c78d45 (A, B, C), 7205b19 (D)
+     - A global route (overflow); B, C, D GDS
+     - B -0.554, C -0.166, D -0.259
+     - B -5.478, C -0.817, D -0.578
+     - +0.076 or more
+     - A 4% of the die, stopped; B 0.7%, C 1.3%, D 2.6% above the adjusted capacity, all with free tracks
+     - 0 router violations
+     - B 5.65, C and D 5.61
+   * - routed layout at the RTL freeze (record 004)
+     - c1b9549 (RTL), 6bf3a03 (bench)
+     - GDS, whole sign-off
+     - +0.130
+     - 0.000
+     - +0.122
+     - 1.9% of the die above the adjusted capacity, all with free tracks
+     - 0 router violations, 0 wiring faults
+     - 5.61 (cells, taps and macros, 62% of the core)

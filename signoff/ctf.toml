@@ -2,10 +2,14 @@ include = "signoff/ctf.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; another run is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "$flow/results/1_synth.v"
+def = "$flow/results/final.def"
+gds = "$flow/results/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,7 +26,7 @@ sdc = ["constraints/ctf_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
-lef = "build/flow/objects/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/objects/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
