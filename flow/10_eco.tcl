@@ -5,13 +5,14 @@ source flow/common.tcl
 
 load_stage_corners 9_route
 setup_timing_propagated
+add_shift_mode
 
 # The database keeps the floorplan's layer range, which takes in li1, so the
 # routing layers of global routing are given again for the rerouted nets.
 set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
 
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set_placement_padding -masters $::env(TIE_CELL_NAME) -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left 1 -right 1
 
 repair_routed_timing \
   -rounds $::env(ECO_ROUNDS) \

@@ -4,6 +4,7 @@ source flow/common.tcl
 
 load_stage_corners 10_eco
 setup_timing_propagated
+add_shift_mode
 
 filler_placement $::env(FILL_CELLS)
 global_connect

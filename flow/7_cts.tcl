@@ -4,7 +4,7 @@ source flow/common.tcl
 
 load_stage_corners 6_stitch
 setup_timing
-set_placement_padding -masters $::env(TIE_CELL_NAME) -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left 1 -right 1
 
 # Each domain's root gate and its twin hang on the scan mux, and the builder
 # balances the branches behind them against each other as one tree.
@@ -20,12 +20,13 @@ clock_tree_synthesis \
   -apply_ndr none
 
 setup_timing_propagated
+add_shift_mode
 estimate_parasitics -placement
 report_stage 7_1_tree
 report_clock_skew -digits 3 > $reports/7_1_tree_skew.rpt
 report_clock_latency -digits 3 > $reports/7_1_tree_latency.rpt
 
-repair_design -max_utilization $::env(MAX_REPAIR_UTILIZATION)
+repair_design_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_utilization $::env(MAX_REPAIR_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \

@@ -4,7 +4,8 @@ source flow/common.tcl
 
 load_stage_corners 7_cts
 setup_timing_propagated
-set_placement_padding -masters $::env(TIE_CELL_NAME) -left 1 -right 1
+add_shift_mode
+set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left 1 -right 1
 
 set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
@@ -23,7 +24,7 @@ global_route -start_incremental
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 
 # Repairs move cells, so the routes are redone around them
-repair_design -max_utilization $::env(MAX_REPAIR_UTILIZATION)
+repair_design_all_nets
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_utilization $::env(MAX_REPAIR_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \

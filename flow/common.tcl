@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 
 proc read_libraries {} {
   read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
+  read_lef $::env(PNR_SC_LEF)
   read_lef $::env(SRAM_LEF)
   read_liberty $::env(SLOW_LIB)
   read_liberty $::env(SRAM_LIB)
@@ -23,7 +23,7 @@ proc load_stage {name} {
 proc load_stage_corners {name} {
   define_corners slow fast
   read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
+  read_lef $::env(PNR_SC_LEF)
   read_lef $::env(SRAM_LEF)
   read_liberty -corner slow $::env(SLOW_LIB)
   read_liberty -corner slow $::env(SRAM_LIB)
@@ -45,9 +45,47 @@ proc setup_timing {} {
 # get hold repair.
 proc setup_timing_propagated {} {
   set ::clock_tree_built 1
+  set_mode func
   setup_timing
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
+}
+
+# The shift mode beside the functional one, at both corners. While shifting,
+# clk_scan drives every tree through the scan muxes, so the crossings of the
+# functional mode become paths of one clock between trees of different
+# insertion, and the chain ends meet the scan ports; only this mode's hold
+# checks see them. Commands stay in the functional mode. The SRAM's typical
+# view serves both corners, as in load_stage_corners.
+proc add_shift_mode {} {
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [list [file tail [file rootname $::env(SLOW_LIB)]] \
+    [sram_library_name]]
+  define_scene shift_fast -mode shift -liberty [list [file tail [file rootname $::env(FAST_LIB)]] \
+    [sram_library_name]]
+  read_sdc $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+proc sram_library_name {} {
+  foreach library [get_libs *] {
+    if {[string match "$::env(SRAM_NAME)*" [get_name $library]]} {
+      return [get_name $library]
+    }
+  }
+  error "no library of $::env(SRAM_NAME) is read"
+}
+
+# Slew and capacitance repair on every net. test_mode is held by case
+# analysis in both modes, so repair takes its net for a constant and leaves
+# it alone, yet it runs across the die to every scan mux, root gate and reset
+# bypass: sign-off found 4 ns of slew on it at ss. Its case is lifted for the
+# repair alone, in the functional mode, where it stands at 0.
+proc repair_design_all_nets {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -max_utilization $::env(MAX_REPAIR_UTILIZATION)
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Worst setup slack, total negative slack and failing endpoints of each
@@ -93,4 +131,8 @@ proc report_stage {name} {
   report_design_area > $::reports/${name}_area.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $::reports/${name}_electrical.rpt
+  if {"shift_slow" in [lmap scene [sta::scenes] {$scene name}]} {
+    report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 3 \
+      -endpoint_path_count 1 -digits 3 > $::reports/${name}_shift_hold.rpt
+  }
 }

@@ -15,6 +15,10 @@ export SLOW_LIB = $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export PLACE_SITE = unithd
 export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TIE_CELL_NAME = sky130_fd_sc_hd__conb_1
+# Cells that get a one-site padding at each side before every legalization:
+# conb_1 and and2_0 beside some cells break the npc.2 rule (sign-off's DRC
+# found 16 such pairs with and2_0 on the first routed layouts).
+export NPC_PADDED_CELLS = $(TIE_CELL_NAME) sky130_fd_sc_hd__and2_0
 export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
   sky130_fd_sc_hd__lpflow_*
 
@@ -71,6 +75,10 @@ export PDN_MET5_PITCH = 27.2
 
 # Scan
 export SCAN_CHAINS = 32
+# Scan ports get a buffer of their own after stitching
+export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_2
+# Each SRAM input gets a buffer beside it in placement repair
+export SRAM_INPUT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # Global placement
 # The placer raises the target to about 0.44 once its own repair has grown
