@@ -284,12 +284,16 @@ ci: ci-function finish check-floorplan check-floorplan-cases ci-early ci-layout 
   scan-shift-cases eqcheck
 
 # Everything from a clean checkout to GDS, the whole sign-off and the
-# project's own checks; it runs outside CI.
+# project's own checks; it runs outside CI. A failing clock check does not
+# keep the sign-off from running, but the target still fails. The sign-off
+# writes its figures to runs/signoff.csv, to be committed.
 signoff: gds check-floorplan check-floorplan-cases scan-shift scan-shift-cases eqcheck \
   eqcheck-cases image
-	$(MAKE) check-clocks
 	$(MAKE) check-clocks-cases
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ctf
+	status=0; \
+	$(MAKE) check-clocks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/ctf || status=1; \
+	exit $$status
 
 unit-tests:
 	for script in tests/unit/run_*.sh; do bash $$script || exit 1; done
