@@ -55,3 +55,12 @@ on. Hold is at ff_n40C_1v95.
      - 1.9% of the die above the adjusted capacity, all with free tracks
      - 0 router violations, 0 wiring faults
      - 5.61 (cells, taps and macros, 62% of the core)
+   * - shift-mode hold, antennas and port buffers (record 005)
+     - c1b9549 (RTL), 0f7171f (flow)
+     - GDS, whole sign-off
+     - +0.196 (sign-off: +0.177)
+     - 0.000
+     - +0.117 (sign-off: +0.081 functional, +0.089 shift)
+     - 5,540 tracks on 4,339 gcell edges above the adjusted capacity, no edge short of tracks
+     - 0 router violations, 0 wiring faults; sign-off DRC 0
+     - 5.62 (cells, taps and macros, 62% of the core)
