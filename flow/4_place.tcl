@@ -5,7 +5,7 @@ source flow/common.tcl
 load_stage 3_scan
 setup_timing
 
-set_placement_padding -masters $::env(TIE_CELL_NAME) -left 1 -right 1
+set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left 1 -right 1
 
 set options {}
 if {$::env(GPL_TIMING_DRIVEN)} {
