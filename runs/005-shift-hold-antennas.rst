@@ -2,7 +2,9 @@
 ================================================================
 
 This run takes the frozen RTL (commit c1b9549, unchanged) through the flow of
-commit 0f7171f, which answers the layout misses of run 004: hold in shift
+commit b078008 (the changes of commit 0f7171f, with the global placement's
+padding line that this layout was built with but that landed only in
+b078008), which answers the layout misses of run 004: hold in shift
 mode, the antenna nets that the flow's own check did not see, the scan ports
 without a buffer, the slew of the test_mode net and the npc.2 markers. Five
 trial layouts (L5 to L9), each rebuilt from synthesis with one more change
@@ -110,7 +112,7 @@ Whole sign-off on L9
 
 The whole sign-off ran on L9 in both modes at all three corners in 99
 minutes on 8 jobs (``signoff run signoff/ctf.toml -D flow=...`` on the flow's
-results of commit 0f7171f), alone on the machine; its pending list was still
+results of the layout L9), alone on the machine; its pending list was still
 that of run 004. Its summary:
 
 .. code-block:: text

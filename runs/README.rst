@@ -56,7 +56,7 @@ on. Hold is at ff_n40C_1v95.
      - 0 router violations, 0 wiring faults
      - 5.61 (cells, taps and macros, 62% of the core)
    * - shift-mode hold, antennas and port buffers (record 005)
-     - c1b9549 (RTL), 0f7171f (flow)
+     - c1b9549 (RTL), b078008 (flow)
      - GDS, whole sign-off
      - +0.196 (sign-off: +0.177)
      - 0.000
