@@ -7,8 +7,8 @@ import sys
 
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 FLOP = re.compile(r"sky130_fd_sc_hd__s(e)?df\w+$")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;]+?)\s*;", re.M)
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
@@ -99,7 +99,13 @@ def main():
 
     if args.broken:
         chain, position = (int(word) for word in args.broken.split(":"))
-        flops, _, _ = trace(instances, driver, chain)
+        flops, _, end = trace(instances, driver, chain)
+        if end != "scan_in[%d]" % chain:
+            print("chain %d: traced back to %s, not to scan_in[%d]" % (chain, end, chain))
+            return 1
+        if not 1 <= position <= len(flops):
+            print("chain %d: no position %d in %d flops" % (chain, position, len(flops)))
+            return 1
         name = flops[position - 1]
         _, pins, start, end = instances[name]
         body = text[start:end]
