@@ -289,9 +289,9 @@ ci: ci-function finish check-floorplan check-floorplan-cases ci-early ci-layout 
 # writes its figures to runs/signoff.csv, to be committed.
 signoff: gds check-floorplan check-floorplan-cases scan-shift scan-shift-cases eqcheck \
   eqcheck-cases image
-	$(MAKE) check-clocks-cases
 	status=0; \
 	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-clocks-cases || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/ctf || status=1; \
 	exit $$status
 
