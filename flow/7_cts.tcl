@@ -1,6 +1,7 @@
 # Clock trees, then setup and hold repair on propagated clocks
 
 source flow/common.tcl
+source flow/scan_clock.tcl
 
 load_stage_corners 6_stitch
 setup_timing
@@ -21,6 +22,11 @@ clock_tree_synthesis \
 
 setup_timing_propagated
 add_shift_mode
+
+# clk_scan's trunk to the scan muxes, balanced in the shift mode
+estimate_parasitics -placement
+scan_clock_trunk
+
 estimate_parasitics -placement
 report_stage 7_1_tree
 report_clock_skew -digits 3 > $reports/7_1_tree_skew.rpt

@@ -111,6 +111,15 @@ export CTS_BUFFER_DISTANCE = 1500
 export CTS_LOAD_RATIO = 2.0
 export CTS_MAX_SKEW = 0.35
 export CTS_MAX_SINK_SLEW = 0.26
+
+# clk_scan's own trunk: clkbuf_8 repeaters 400 um apart keep its slew under
+# 0.3 ns at ss on the placement estimate. A clock delay cell (about 1 ns at
+# ss) and clkbuf_2 (0.16 ns) balance the domains' branches in the shift mode.
+export SCAN_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export SCAN_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_8
+export SCAN_CLOCK_STEP = 400
+export SCAN_CLOCK_DELAY = sky130_fd_sc_hd__clkdlybuf4s50_2
+export SCAN_CLOCK_TRIM = sky130_fd_sc_hd__clkbuf_2
 export HOLD_SLACK_MARGIN = 0.10
 
 # Routing
