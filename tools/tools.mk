@@ -14,3 +14,8 @@ run_pnr = $(PNR_EXE) -exit $(1)
 
 # Versions, for the stage logs
 tool_versions = { $(SYNTH_EXE) --version; $(PNR_EXE) -version; }
+
+# Equivalence of a netlist with the RTL (netlist, output folder), and the
+# failing case of a netlist with two bits swapped
+equiv_check = STAGES=$(RESULTS_DIR)/1_synth_stages tools/eqcheck.sh $(1) $(2)
+equiv_check_case = STAGES=$(RESULTS_DIR)/1_synth_stages tools/eqcheck_swapped_bit.sh $(1) $(2)
