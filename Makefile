@@ -253,13 +253,12 @@ scan-shift-cases:
 	tests/cases/scan_broken_link.sh $(RESULTS_DIR)/final.v
 
 # Equivalence of the routed netlist with the RTL, and the failing case
-eqcheck:
+equivalence:
 	@test -f $(RESULTS_DIR)/final.v || { echo "no final.v"; exit 1; }
-	STAGES=$(RESULTS_DIR)/1_synth_stages tools/eqcheck.sh $(RESULTS_DIR)/final.v build/eqcheck/final
+	$(call equiv_check,$(RESULTS_DIR)/final.v,build/equivalence/final)
 
-eqcheck-cases:
-	STAGES=$(RESULTS_DIR)/1_synth_stages tools/eqcheck_swapped_bit.sh $(RESULTS_DIR)/1_synth.v \
-	  build/eqcheck/swapped_bit
+equivalence-cases:
+	$(call equiv_check_case,$(RESULTS_DIR)/1_synth.v,build/equivalence/swapped_bit)
 
 # Sign-off and continuous integration
 SIGNOFF_CONFIG := signoff/ctf.toml
@@ -267,7 +266,7 @@ CI_DIR := build/ci
 LAYOUT_CHECKS := sdc,constrained,exceptions,macros,placement,grid,routing,antenna,slack
 
 .PHONY: ci ci-function ci-early ci-layout signoff unit-tests scan-shift scan-shift-cases \
-  eqcheck eqcheck-cases
+  equivalence equivalence-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
@@ -282,14 +281,14 @@ ci-layout: $(RESULTS_DIR)/11_finish.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j 4 --out $(CI_DIR)/layout
 
 ci: ci-function finish check-floorplan check-floorplan-cases ci-early ci-layout scan-shift \
-  scan-shift-cases eqcheck
+  scan-shift-cases equivalence
 
 # Everything from a clean checkout to GDS, the whole sign-off and the
 # project's own checks; it runs outside CI. A failing clock check does not
 # keep the sign-off from running, but the target still fails. The sign-off
 # writes its figures to runs/signoff.csv, to be committed.
-signoff: gds check-floorplan check-floorplan-cases scan-shift scan-shift-cases eqcheck \
-  eqcheck-cases image
+signoff: gds check-floorplan check-floorplan-cases scan-shift scan-shift-cases equivalence \
+  equivalence-cases image
 	status=0; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-clocks-cases || status=1; \

@@ -52,7 +52,7 @@ Own checks
 * ``make scan-shift``: all 32 chains of the routed netlist shift a 2,048-bit
   pattern and return it exactly (3,677 cycles, 14 s). The broken-link case
   fails as it must.
-* ``make eqcheck``: the routed netlist is proved equal to the RTL in 88 s
+* ``make equivalence``: the routed netlist is proved equal to the RTL in 88 s
   (scan_en held at 0, scan_out off both sides, x in the RTL taken as any
   value, no clock glitch rule).
 

@@ -96,7 +96,7 @@ Own checks on L9
   layers, 44,498 scan flops and the ports of 32 chains).
 * ``make scan-shift``: all 32 chains shift a 2,048-bit pattern and return it
   exactly.
-* ``make eqcheck``: the routed netlist is proved equal to the RTL (exit 0,
+* ``make equivalence``: the routed netlist is proved equal to the RTL (exit 0,
   36 s; scan_en held at 0, x in the RTL taken as any value).
 * ``make check-clocks``: recovery and removal are met in every domain, both
   modes and all corners (worst recovery +0.163 ns at ss on clk_core, worst
