@@ -122,6 +122,7 @@ module ctf_tb;
   bit group_blocked [GROUPS];
   int phase_seen [GROUPS];
   int current_shift;
+  int group_lead;
   bit x_armed [4];
 
   // Expected counts of the run
@@ -732,10 +733,34 @@ module ctf_tb;
         phase_seen[g] = phase[g];
       end
 
-      // A group's bin is floor((marker cycle + 9) / 20) once its offset is set, so compare the two markers' cycles
+      // Group 1 ahead: its window of a bin ends group_lead cycles before that of group 0, so offset 1 is offset 0
+      // plus the lead. Of the offsets that keep both markers 4 to 15 cycles into their windows, take the most central.
+      if (group_lead > 0) begin
+        int best;
+        best = -1;
+        for (int o = 0; o + group_lead < PHASES; o++) begin
+          int depth [GROUPS];
+          int margin;
+          depth[0] = (phase[0] + o) % PHASES;
+          depth[1] = (phase[1] + o + group_lead) % PHASES;
+          margin = PHASES;
+          for (int g = 0; g < GROUPS; g++) begin
+            if (depth[g] - 4 < margin) margin = depth[g] - 4;
+            if (15 - depth[g] < margin) margin = 15 - depth[g];
+          end
+          if (margin >= 0 && margin > best) begin
+            best = margin;
+            offset[0] = o;
+            offset[1] = o + group_lead;
+          end
+        end
+        if (best < 0) error($sformatf("bench schedule: no offsets give group 1 a lead of %0d cycles", group_lead));
+      end
+
+      // A group's bin is floor((marker cycle + offset) / 20), so compare the two markers' cycles
       difference = (phase[1] - phase[0] + 2 * PHASES) % PHASES;
       if (difference >= PHASES / 2) difference -= PHASES;
-      shift = ((phase[0] + difference + 9 + PHASES) / PHASES) - ((phase[0] + 9 + PHASES) / PHASES);
+      shift = ((phase[0] + difference + offset[1] + PHASES) / PHASES) - ((phase[0] + offset[0] + PHASES) / PHASES);
       stream[1].shift = stream[1].shift + shift - current_shift;
       current_shift = shift;
       note($sformatf("marker phases %0d and %0d, offsets %0d and %0d, group 1 frames shifted by %0d",
@@ -1897,6 +1922,35 @@ module ctf_tb;
       add_slope_track(clean_bin, 1, 0, 5);
       wait_beat(0, clean_bin + 30, 0);
 
+      // Window 0..0. Straight tracks in every bin fill slot 0 of every table row, so claims left in a row from eight
+      // bins before would take their candidates away.
+      settings.dt_lo = 0;
+      settings.dt_hi = 0;
+      commands.delete();
+      settings_commands(commands);
+      run_commands(commands);
+      segment_start = now_bin() + 2;
+      board.begin_segment(segment_start, settings);
+      for (int b = segment_start + 4; b < segment_start + 44; b++) scene.add_track(b, 0.0, 3.0 + 6.0 * (b % 5), 0.0, 0, ROWS - 1, 260);
+      scene.live(segment_start + 2, segment_start + 46);
+      scene.add_track_set(segment_start + 4, segment_start + 40, 0.6, -0.2, 0.2, 1.2, 15, 0);
+      wait_beat(0, segment_start + 70, 0);
+
+      // Window +1..+1 with group 1 ahead, so stage 3 can take seed bin T once row 4 has closed T + 1 and before row 3
+      // does. Tracks of slope 1 start in three bins of four, which leaves every fourth bin of each row empty.
+      settings.dt_lo = 1;
+      settings.dt_hi = 1;
+      commands.delete();
+      settings_commands(commands);
+      run_commands(commands);
+      segment_start = now_bin() + 2;
+      board.begin_segment(segment_start, settings);
+      for (int b = segment_start + 4; b < segment_start + 44; b++) begin
+        if (b % 4 != 0) scene.add_track(b, 1.0, 3.0 + 6.0 * (b % 5), 0.0, 0, ROWS - 1, 260);
+      end
+      scene.live(segment_start + 2, segment_start + 54);
+      wait_beat(0, segment_start + 80, 0);
+
       // Default window with the longest min_length
       settings.set_defaults();
       settings.min_length = 8;
@@ -1910,10 +1964,16 @@ module ctf_tb;
       check_asym();
     endtask
 
-    // The hand-made tracks must come out whole: eight rows for slopes of 2, rows 0 to 5 for the short one
+    // The hand-made tracks must come out whole: eight rows for slopes of 2, rows 0 to 5 for the short one, eight
+    // rows for the straight ones at window 0..0 and for those of slope 1 at window 1..1
     task check_asym();
-      int whole [3];
+      int whole [5];
+      int straight;
+      int sloped;
       int short_ones;
+      straight = 0;
+      sloped = 0;
+      short_ones = 0;
       foreach (board.segment[s]) begin
         whole[s] = 0;
         for (int k = 0; k < STAGES; k++) begin
@@ -1923,13 +1983,18 @@ module ctf_tb;
             span = entry.last_bin - entry.first_bin;
             if (entry.first_row == 0 && entry.last_row == ROWS - 1 && (span == 14 || span == -14)) whole[s]++;
             if (entry.first_row == 0 && entry.last_row == 5 && s < 2) short_ones++;
+            if (entry.first_row == 0 && entry.last_row == ROWS - 1 && span == 0 && s == 2) straight++;
+            if (entry.first_row == 0 && entry.last_row == ROWS - 1 && span == 7 && s == 3) sloped++;
           end
         end
       end
       note($sformatf("eight-row tracklets of slope 2: %0d with window -2..0, %0d with window 0..2; six-row tracklets: %0d",
                      whole[0], whole[1], short_ones));
+      note($sformatf("eight-row tracklets: %0d straight at window 0..0, %0d of slope 1 at window 1..1", straight, sloped));
       if (whole[0] < 5 || whole[1] < 5) error("too few eight-row tracklets of slope 2 in the model");
       if (short_ones < 2) error("the tracks that end on row 5 gave no tracklet in the model");
+      if (straight < 30) error("too few straight eight-row tracklets at window 0..0 in the model");
+      if (sloped < 20) error("too few eight-row tracklets of slope 1 at window 1..1 in the model");
     endtask
 
     task run_overflow();
@@ -2164,7 +2229,9 @@ module ctf_tb;
     merger_period = core_period * 1.25;
     random = new(seed);
     jitter_random = new(seed + 1000);
-    link_phase[0] = 1.3 + random.span(0.0, 0.5);
+    // In asym, group 1's frames come seven core cycles ahead of group 0's
+    group_lead = test == "asym" ? 7 : 0;
+    link_phase[0] = 1.3 + random.span(0.0, 0.5) + group_lead * core_period;
     link_phase[1] = 4.1 + random.span(0.0, 0.5);
     merger_phase = 7.7;
     link_jitter_ps = 0;
