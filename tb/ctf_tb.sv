@@ -1951,6 +1951,25 @@ module ctf_tb;
       scene.live(segment_start + 2, segment_start + 54);
       wait_beat(0, segment_start + 80, 0);
 
+      // Window +1..+2 with a track of slope 2 in every other bin. Each has a companion of slope 1 over rows 4 to 6
+      // that ends on row 6 a bin after it and two pads off, so the companion's last cluster would match the
+      // track's cluster on row 7 if the track had not claimed it from the bin before.
+      settings.dt_lo = 1;
+      settings.dt_hi = 2;
+      commands.delete();
+      settings_commands(commands);
+      run_commands(commands);
+      segment_start = now_bin() + 2;
+      board.begin_segment(segment_start, settings);
+      for (int b = segment_start + 4; b < segment_start + 44; b += 2) begin
+        real pad;
+        pad = 3.0 + 6.0 * ((b / 2) % 5);
+        scene.add_track(b, 2.0, pad, 0.0, 0, ROWS - 1, 260);
+        scene.add_track(b + 11, 1.0, pad + 2.0, 0.0, 4, 6, 260);
+      end
+      scene.live(segment_start + 2, segment_start + 62);
+      wait_beat(0, segment_start + 90, 0);
+
       // Default window with the longest min_length
       settings.set_defaults();
       settings.min_length = 8;
@@ -1965,14 +1984,17 @@ module ctf_tb;
     endtask
 
     // The hand-made tracks must come out whole: eight rows for slopes of 2, rows 0 to 5 for the short one, eight
-    // rows for the straight ones at window 0..0 and for those of slope 1 at window 1..1
+    // rows for the straight ones at window 0..0 and for those of slope 1 and 2 at windows 1..1 and 1..2, and rows 4
+    // to 6 for the companions
     task check_asym();
-      int whole [5];
+      int whole [6];
       int straight;
       int sloped;
       int short_ones;
+      int companions;
       straight = 0;
       sloped = 0;
+      companions = 0;
       short_ones = 0;
       foreach (board.segment[s]) begin
         whole[s] = 0;
@@ -1985,16 +2007,19 @@ module ctf_tb;
             if (entry.first_row == 0 && entry.last_row == 5 && s < 2) short_ones++;
             if (entry.first_row == 0 && entry.last_row == ROWS - 1 && span == 0 && s == 2) straight++;
             if (entry.first_row == 0 && entry.last_row == ROWS - 1 && span == 7 && s == 3) sloped++;
+            if (entry.first_row == 4 && entry.last_row == 6 && span == 2 && s == 4) companions++;
           end
         end
       end
       note($sformatf("eight-row tracklets of slope 2: %0d with window -2..0, %0d with window 0..2; six-row tracklets: %0d",
                      whole[0], whole[1], short_ones));
-      note($sformatf("eight-row tracklets: %0d straight at window 0..0, %0d of slope 1 at window 1..1", straight, sloped));
+      note($sformatf("eight-row tracklets: %0d straight at window 0..0, %0d of slope 1 at window 1..1, %0d of slope 2 at window 1..2; %0d companions on rows 4 to 6",
+                     straight, sloped, whole[4], companions));
       if (whole[0] < 5 || whole[1] < 5) error("too few eight-row tracklets of slope 2 in the model");
       if (short_ones < 2) error("the tracks that end on row 5 gave no tracklet in the model");
       if (straight < 30) error("too few straight eight-row tracklets at window 0..0 in the model");
       if (sloped < 20) error("too few eight-row tracklets of slope 1 at window 1..1 in the model");
+      if (whole[4] < 15 || companions < 15) error("too few tracks of slope 2 or companions at window 1..2 came out whole in the model");
     endtask
 
     task run_overflow();
