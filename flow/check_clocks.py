@@ -170,7 +170,10 @@ def main():
     else:
         summary += ["PASS"]
     text = "\n".join(summary) + "\n"
-    (out / "summary.rpt").write_text(text)
+    # A judgement of the saved reports against other limits leaves the
+    # check's own summary as it was
+    if not args.reports_only:
+        (out / "summary.rpt").write_text(text)
     print(text, end="")
     return 1 if failures else 0
 
