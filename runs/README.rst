@@ -64,3 +64,12 @@ on. Hold is at ff_n40C_1v95.
      - 5,540 tracks on 4,339 gcell edges above the adjusted capacity, no edge short of tracks
      - 0 router violations, 0 wiring faults; sign-off DRC 0
      - 5.62 (cells, taps and macros, 62% of the core)
+   * - own trunk for clk_scan (record 006)
+     - c1b9549 (RTL), 374f4f1 (flow)
+     - GDS, whole sign-off
+     - +0.180 (sign-off: +0.160)
+     - 0.000
+     - +0.111 (sign-off: +0.079 functional, +0.126 shift)
+     - 6,123 tracks on 4,782 gcell edges above the adjusted capacity, no edge short of tracks
+     - 0 router violations, 0 wiring faults; sign-off DRC 0
+     - 5.63 (cells, taps and macros, 62% of the core)
