@@ -166,3 +166,10 @@ three gated trees. Building the functional trees from muxes at the clock
 pins, with trunks of our own down the channels, as done here for clk_scan,
 would answer the port net and most of the rest, but was not tried. No
 whole sign-off was run with the pending list as it now stands.
+
+A clean clone of commit 5409169 ran ``.ci/run`` with an empty HOME in 98
+minutes and exited 0: the function checks (mutants open at 25 of 30, as
+pending), the flow at full size (the same final netlist), the floorplan
+check and its failing cases, the early run (its pending exceptions row), the
+layout checks, the scan shift with its failing case and the equivalence
+proof.
