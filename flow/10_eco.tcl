@@ -11,6 +11,12 @@ add_shift_mode
 # routing layers of global routing are given again for the rerouted nets.
 set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
 
+# Sign-off's extraction reads data slews about a tenth above the flow's, so
+# the ECO repairs data nets to a tighter limit than the constraints' 0.5 ns;
+# the limit holds in this stage alone. The tree builder's clock nets are not
+# the repair's to change.
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left 1 -right 1
 

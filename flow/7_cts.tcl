@@ -19,6 +19,8 @@ clock_tree_synthesis \
   -max_skew $::env(CTS_MAX_SKEW) \
   -max_sink_slew $::env(CTS_MAX_SINK_SLEW) \
   -load_ratio $::env(CTS_LOAD_RATIO) \
+  -sink_buffer_max_cap_derate $::env(CTS_CAP_DERATE) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -apply_ndr none
 
 setup_timing_propagated

@@ -101,7 +101,11 @@ export GRT_LAYER_ADJUSTMENTS = li1 0.9 met1 0.3 met2 0.2 met3 0.2 met4 0.2
 # keep its depth down. The sink slew aim at the slow
 # corner (4/5 of the limit given) keeps clock pins near 0.13 ns at the typical
 # corner, under its 0.15 ns limit. Skew is held well inside the 0.6 ns budget,
-# since routing and the fast corner add to it.
+# since routing and the fast corner add to it. Each new cell of the tree
+# drives at most 0.15 of its capacitance limit (0.15 pF for clkbuf_16, the
+# leaf driver too): at 0.25 to 0.33 pF the nets that go round an SRAM row
+# read 0.51 to 0.62 ns of slew at sign-off (run 007), while the placement
+# estimate that the builder works from read at most 0.42 ns.
 export FAST_LIB = $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
@@ -109,6 +113,8 @@ export CTS_CLUSTER_SIZE = 48
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_BUFFER_DISTANCE = 1500
 export CTS_LOAD_RATIO = 2.0
+export CTS_CAP_DERATE = 0.15
+export CTS_SINK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW = 0.35
 export CTS_MAX_SINK_SLEW = 0.26
 
@@ -122,11 +128,12 @@ export SCAN_CLOCK_DELAY = sky130_fd_sc_hd__clkdlybuf4s50_2
 export SCAN_CLOCK_TRIM = sky130_fd_sc_hd__clkbuf_2
 
 # The functional clocks' trunks from the north edge to their scan muxes:
-# clkbuf_16 every 700 um (about 0.15 pF of met3 and met4) keeps the edge
-# near 0.3 ns at ss.
+# clkbuf_16 repeaters spaced evenly at most 1000 um apart (about 0.15 pF of
+# met3 and met4 a segment) keep the edge near 0.27 ns at ss, and the last
+# repeater drives the muxes.
 export PORT_CLOCK_PORTS = clk_core clk_fe0 clk_fe1 clk_mrg
 export PORT_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
-export PORT_CLOCK_STEP = 700
+export PORT_CLOCK_STEP = 1000
 export HOLD_SLACK_MARGIN = 0.10
 
 # Routing
@@ -152,6 +159,7 @@ export DETAILED_ROUTE_ITERATIONS = 64
 export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.05
+export ECO_MAX_SLEW = 0.44
 
 # Finish
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \

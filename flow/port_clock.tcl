@@ -49,7 +49,10 @@ proc port_clock_trunk {port_name} {
     }
   }
 
-  # Root at the port, a driver beside the muxes, repeaters along the channel
+  # Root at the port and repeaters along the channel, evenly spaced at no
+  # more than a step; the last one drives the muxes. The wire's own delay is
+  # a few picoseconds a segment, so each stage costs its driver's delay
+  # into the segment's load, and fewer stages give less insertion.
   set box [$port getBBox]
   set root_point [scan_clock_clear [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
     [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
@@ -57,22 +60,20 @@ proc port_clock_trunk {port_name} {
   set ys [lmap iterm $pins {lindex [scan_clock_centre [$iterm getInst]] 1}]
   set target [scan_clock_clear [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  set sta_pins [lmap iterm $pins {scan_clock_pin $iterm}]
-  set driver [scan_clock_insert $::env(PORT_CLOCK_BUFFER) $sta_pins $target port_clock_${port_name}]
   set way [scan_clock_way $root_point $target]
   set length [scan_clock_way_length $way]
   set step $::env(PORT_CLOCK_STEP)
+  set segments [expr {max(1, int(ceil($length / double($step))))}]
   set points {}
-  for {set s $step} {$s < $length - $step / 2.0} {set s [expr {$s + $step}]} {
-    lappend points [scan_clock_clear {*}[scan_clock_along $way $s]]
+  for {set k 1} {$k < $segments} {incr k} {
+    lappend points [scan_clock_clear {*}[scan_clock_along $way [expr {$length * $k / $segments}]]]
   }
-  set next $driver
+  set loads [lmap iterm $pins {scan_clock_pin $iterm}]
   foreach point [lreverse $points] {
-    set next [scan_clock_insert $::env(PORT_CLOCK_BUFFER) [list [scan_clock_pin [$next findITerm A]]] \
-      $point port_clock_${port_name}_repeater]
+    set next [scan_clock_insert $::env(PORT_CLOCK_BUFFER) $loads $point port_clock_${port_name}_repeater]
+    set loads [list [scan_clock_pin [$next findITerm A]]]
   }
-  scan_clock_insert $::env(PORT_CLOCK_BUFFER) [list [scan_clock_pin [$next findITerm A]]] \
-    $root_point port_clock_${port_name}_root
+  scan_clock_insert $::env(PORT_CLOCK_BUFFER) $loads $root_point port_clock_${port_name}_root
   puts [format "port clock: %s, %d old cells removed, %d muxes, way %.0f um, %d repeaters" \
     $port_name [llength $repeaters] [llength $pins] $length [llength $points]]
 }
