@@ -82,3 +82,12 @@ on. Hold is at ff_n40C_1v95.
      - 5,883 tracks on 4,621 gcell edges above the adjusted capacity, no edge short of tracks
      - 0 router violations, 0 wiring faults; sign-off DRC 0
      - 5.62 (cells, taps and macros, 62% of the core)
+   * - load limit on the clock trees, shorter trunks (record 008)
+     - c1b9549 (RTL), 12f1fd5 (flow), 5e12c51 (bench)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.170 (sign-off: +0.117)
+     - 0.000
+     - +0.132 (sign-off: +0.116 functional, +0.122 shift)
+     - 5,175 tracks on 4,127 gcell edges above the adjusted capacity, no edge short of tracks
+     - 0 router violations, 0 wiring faults; sign-off DRC 0
+     - 5.62 (cells, taps and macros, 62% of the core)

@@ -1,15 +1,15 @@
 name,figure,value
 ctf,bench_bin_cycles,14.3
-ctf,cell_area_um2,2.67543e+06
+ctf,cell_area_um2,2.6744e+06
 ctf,core_area_um2,9.07356e+06
 ctf,die_area_um2,9.20407e+06
-ctf,excepted_endpoints,7027
+ctf,excepted_endpoints,7014
 ctf,exceptions,24
-ctf,hold_slack_ns,0.07672
+ctf,hold_slack_ns,0.116322
 ctf,max_delays_ns,49.98
 ctf,period_ns,9.98
-ctf,power_mw,433.212
-ctf,setup_slack_ns,0.276735
+ctf,power_mw,440.535
+ctf,setup_slack_ns,0.117003
 ctf,synth_cells,136338
-ctf,timed_endpoints,244599
-ctf,wire_length_um,1.20847e+07
+ctf,timed_endpoints,244594
+ctf,wire_length_um,1.20703e+07
