@@ -26,8 +26,8 @@ clock_tree_synthesis \
 setup_timing_propagated
 add_shift_mode
 
-# Trunks from the clock ports to the scan muxes: the functional clocks',
-# then clk_scan's, balanced in the shift mode
+# Scan muxes beside the clock pins and trunks from them to the root gates,
+# then clk_scan's branches to the muxes, balanced in the shift mode
 port_clock_trunks
 estimate_parasitics -placement
 scan_clock_trunk

@@ -1,6 +1,8 @@
 # Global routing, repair on routed estimates, antenna repair
 
 source flow/common.tcl
+source flow/scan_clock.tcl
+source flow/port_clock.tcl
 
 load_stage_corners 7_cts
 setup_timing_propagated
@@ -21,6 +23,7 @@ report_stage 8_1_route
 # SRAM pins carry the gate area of the run-time LEF, so nets into them are
 # judged too.
 global_route -start_incremental
+port_clock_balance
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 
 # Repairs move cells, so the routes are redone around them

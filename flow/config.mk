@@ -118,22 +118,28 @@ export CTS_SINK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW = 0.35
 export CTS_MAX_SINK_SLEW = 0.26
 
-# clk_scan's own trunk: clkbuf_8 repeaters 400 um apart keep its slew under
-# 0.3 ns at ss on the placement estimate. A clock delay cell (about 1 ns at
-# ss) and clkbuf_2 (0.16 ns) balance the domains' branches in the shift mode.
+# clk_scan's own trunk: one clkbuf_16 beside the pin drives the four scan
+# muxes, which stand within 900 um of it along the north edge. A clock delay
+# cell (about 1 ns at ss) and clkbuf_2 (0.16 ns) balance the domains'
+# branches in the shift mode.
 export SCAN_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
-export SCAN_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_8
-export SCAN_CLOCK_STEP = 400
+export SCAN_CLOCK_REACH = 900
 export SCAN_CLOCK_DELAY = sky130_fd_sc_hd__clkdlybuf4s50_2
 export SCAN_CLOCK_TRIM = sky130_fd_sc_hd__clkbuf_2
 
-# The functional clocks' trunks from the north edge to their scan muxes:
-# clkbuf_16 repeaters spaced evenly at most 1000 um apart (about 0.15 pF of
-# met3 and met4 a segment) keep the edge near 0.27 ns at ss, and the last
-# repeater drives the muxes.
+# Each functional clock's scan mux stands beside its pin, 20 um inside the
+# north edge, and drives a trunk to its root gates: clock inverters spaced
+# evenly at most 1200 um apart (about 0.26 pF of met3 and the next input a
+# segment) keep the edge near 0.3 ns at ss, each stage about 0.35 ns against
+# 0.5 for a clkbuf_16 into the same load. The tree builder sizes the mux for
+# the light load beside the gates, so it gets the RTL's mux2_4 back at the
+# pin, where it drives the first stage.
 export PORT_CLOCK_PORTS = clk_core clk_fe0 clk_fe1 clk_mrg
 export PORT_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
-export PORT_CLOCK_STEP = 1000
+export PORT_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
+export PORT_CLOCK_MUX = sky130_fd_sc_hd__mux2_4
+export PORT_CLOCK_STEP = 1200
+export PORT_CLOCK_INSET = 20
 export HOLD_SLACK_MARGIN = 0.10
 
 # Routing

@@ -1,11 +1,13 @@
-# Own trunks from the functional clock ports to their scan muxes
+# Scan muxes at the clock pins, and own trunks from them to the root gates
 
-# The clock pins stand on the north edge and the scan muxes near their
+# The clock pins stand on the north edge and the root gates near their
 # domains, up to 2.2 mm away. The tree builder buffers that way in hops of
 # up to 1.2 mm with an inverter as dummy load, which sign-off read at 0.68 ns
-# of slew at ss. Each port gets the same kind of trunk as clk_scan instead.
-# Every register of a domain is behind its mux, so the trunk moves the whole
-# domain and no skew within it.
+# of slew at ss, and it leaves the scan mux beside the gates, so that clk_scan
+# has to cross the block too. Each domain's mux moves beside its clock pin,
+# where the floorplan puts it, and drives a trunk of clock inverters to the
+# gates. Every register of a domain is behind its mux, so the trunk moves the
+# whole domain and no skew within it.
 
 proc port_clock_trunk {port_name} {
   set ::block [ord::get_db_block]
@@ -14,7 +16,7 @@ proc port_clock_trunk {port_name} {
 
   # The builder's buffers and dummy loads go, the muxes return to the port
   lassign [scan_clock_network $port_net] repeaters leaves
-  set pins {}
+  set muxes {}
   foreach leaf $leaves {
     lassign $leaf iterm parity
     set inst [$iterm getInst]
@@ -24,9 +26,9 @@ proc port_clock_trunk {port_name} {
     if {$parity % 2 != 0} {
       error "$port_name reaches [$inst getName] inverted"
     }
-    lappend pins $iterm
+    lappend muxes $inst
   }
-  if {[llength $pins] == 0} {
+  if {[llength $muxes] == 0} {
     error "$port_name reaches no scan mux"
   }
   set old_nets {}
@@ -36,7 +38,8 @@ proc port_clock_trunk {port_name} {
       lappend old_nets [$output getNet]
     }
   }
-  foreach iterm $pins {
+  foreach leaf $leaves {
+    set iterm [lindex $leaf 0]
     $iterm disconnect
     $iterm connect $port_net
   }
@@ -49,18 +52,73 @@ proc port_clock_trunk {port_name} {
     }
   }
 
-  # Root at the port and repeaters along the channel, evenly spaced at no
-  # more than a step; the last one drives the muxes. The wire's own delay is
-  # a few picoseconds a segment, so each stage costs its driver's delay
-  # into the segment's load, and fewer stages give less insertion.
+  # The design's own mux keeps the loads of the builder's copies
+  set absorbed 0
+  set mux [lindex $muxes 0]
+  foreach inst $muxes {
+    if {![string match clone* [$inst getName]]} {
+      set mux $inst
+    }
+  }
+  set loads {}
+  foreach inst $muxes {
+    set net [[scan_clock_output $inst] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  set mux_net [[scan_clock_output $mux] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+
+  # A lone buffer of the builder's ahead of the gates gives its loads to the
+  # trunk
+  while {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![scan_clock_is_repeater $master] || [scan_clock_is_inverter $master]} {
+      break
+    }
+    set net [[scan_clock_output $inst] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr absorbed
+  }
+  foreach inst $muxes {
+    if {$inst ne $mux} {
+      set net [[scan_clock_output $inst] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+
+  # The mux beside the pin, then inverters evenly spaced at no more than a
+  # step to the loads' middle; over an odd count of stages the first is a
+  # buffer
   set box [$port getBBox]
-  set root_point [scan_clock_clear [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
-    [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-  set xs [lmap iterm $pins {lindex [scan_clock_centre [$iterm getInst]] 0}]
-  set ys [lmap iterm $pins {lindex [scan_clock_centre [$iterm getInst]] 1}]
+  set mux_point [scan_clock_clear [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+    [expr {[lindex $::scan_clock_core 3] - $::env(PORT_CLOCK_INSET)}]]
+  scan_clock_move $mux $mux_point
+  $mux swapMaster [[ord::get_db] findMaster $::env(PORT_CLOCK_MUX)]
+  set xs [lmap iterm $loads {lindex [scan_clock_centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [scan_clock_centre [$iterm getInst]] 1}]
   set target [scan_clock_clear [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  set way [scan_clock_way $root_point $target]
+  set way [scan_clock_way $mux_point $target]
   set length [scan_clock_way_length $way]
   set step $::env(PORT_CLOCK_STEP)
   set segments [expr {max(1, int(ceil($length / double($step))))}]
@@ -68,14 +126,18 @@ proc port_clock_trunk {port_name} {
   for {set k 1} {$k < $segments} {incr k} {
     lappend points [scan_clock_clear {*}[scan_clock_along $way [expr {$length * $k / $segments}]]]
   }
-  set loads [lmap iterm $pins {scan_clock_pin $iterm}]
+  set nodes $loads
+  set index [llength $points]
   foreach point [lreverse $points] {
-    set next [scan_clock_insert $::env(PORT_CLOCK_BUFFER) $loads $point port_clock_${port_name}_repeater]
-    set loads [list [scan_clock_pin [$next findITerm A]]]
+    set next [scan_clock_cell $::env(PORT_CLOCK_INVERTER) port_clock_${port_name}_stage_$index $point $nodes]
+    set nodes [list [$next findITerm A]]
+    incr index -1
   }
-  scan_clock_insert $::env(PORT_CLOCK_BUFFER) $loads $root_point port_clock_${port_name}_root
-  puts [format "port clock: %s, %d old cells removed, %d muxes, way %.0f um, %d repeaters" \
-    $port_name [llength $repeaters] [llength $pins] $length [llength $points]]
+  set first_cell [expr {$segments % 2 ? $::env(PORT_CLOCK_BUFFER) : $::env(PORT_CLOCK_INVERTER)}]
+  set first [scan_clock_cell $first_cell port_clock_${port_name}_stage_0 $mux_point $nodes]
+  [$first findITerm A] connect $mux_net
+  puts [format "port clock: %s, %d old cells, %d mux copies and %d buffers at the gates removed, %d loads, way %.0f um, %d stages" \
+    $port_name [llength $repeaters] [expr {[llength $muxes] - 1}] $absorbed [llength $loads] $length $segments]
 }
 
 proc port_clock_trunks {} {
@@ -86,5 +148,123 @@ proc port_clock_trunks {} {
   }
   foreach name $::scan_clock_cells {
     [$::block findInst $name] setDoNotTouch 1
+  }
+}
+
+# The builder balances each twin against its root gate on the placement
+# estimate, through a chain of buffers ahead of the twin. The twin's few
+# registers lie far apart, and routing lengthens their wires more than the
+# gated branch's: on routed run 009 the core's twin came 0.26 ns later on
+# average and set the domain's skew. On the global routes the earlier
+# branches' chains lose buffers next to their gate while that brings the
+# mean arrivals of a domain closer.
+proc port_clock_mean {gate} {
+  set sinks [scan_clock_sinks [list [[scan_clock_output $gate] getNet]]]
+  if {[llength $sinks] == 0} {
+    error "port clock: no register behind [$gate getName]"
+  }
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [scan_clock_arrival $sink]}]
+  }
+  list [llength $sinks] [expr {$total / [llength $sinks]}]
+}
+
+# The buffer that feeds a gate's clock input alone, if there is one
+proc port_clock_chain_end {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  set sinks 0
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks != 1 || $driver eq "NULL"} {
+    return "NULL"
+  }
+  set master [[$driver getMaster] getName]
+  if {![scan_clock_is_repeater $master] || [scan_clock_is_inverter $master] || [$driver isDoNotTouch]} {
+    return "NULL"
+  }
+  return $driver
+}
+
+proc port_clock_balance {} {
+  set ::block [ord::get_db_block]
+  set domains [dict create]
+  foreach inst [$::block getInsts] {
+    if {[regexp {__sdlclkp_\d+$} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      set mux "NULL"
+      for {set hops 0} {$hops < 100 && $net ne "NULL"} {incr hops} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL"} {
+          break
+        }
+        if {[regexp {__mux2i?_} [[$driver getMaster] getName]]} {
+          set mux $driver
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$mux eq "NULL"} {
+        error "port clock: no scan mux ahead of [$inst getName]"
+      }
+      dict lappend domains [scan_clock_domain $mux] $inst
+    }
+  }
+  dict for {domain gates} $domains {
+    # The branch with the most registers is the reference
+    set reference ""
+    set most 0
+    foreach gate $gates {
+      lassign [port_clock_mean $gate] count mean
+      if {$count > $most} {
+        set most $count
+        set reference $gate
+        set target $mean
+      }
+    }
+    foreach gate $gates {
+      if {$gate eq $reference} {
+        continue
+      }
+      lassign [port_clock_mean $gate] count mean
+      for {set removed 0} {$removed < 20} {incr removed} {
+        set buffer [port_clock_chain_end $gate]
+        if {$buffer eq "NULL"} {
+          break
+        }
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        set above [[$buffer findITerm A] getNet]
+        set before [scan_clock_arrival $clock_pin]
+        $clock_pin disconnect
+        $clock_pin connect $above
+        estimate_parasitics -global_routing
+        set gain [expr {$before - [scan_clock_arrival $clock_pin]}]
+        if {$mean - $target < $gain / 2.0} {
+          $clock_pin disconnect
+          $clock_pin connect $net
+          estimate_parasitics -global_routing
+          break
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set mean [expr {$mean - $gain}]
+        puts [format "port clock: %s, a chain buffer out, %.3f ns earlier" [$gate getName] $gain]
+      }
+      lassign [port_clock_mean $gate] count mean
+      puts [format "port clock: %s, %s, mean arrival %.3f ns against %.3f ns at %s" $domain [$gate getName] \
+        $mean $target [$reference getName]]
+    }
   }
 }

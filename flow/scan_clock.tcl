@@ -156,6 +156,34 @@ proc scan_clock_insert {cell pins location name} {
   return $db_inst
 }
 
+# A cell centred on a point, driving the given input pins on a net of its
+# own; its input is left for the caller
+proc scan_clock_cell {master_name name point loads} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  scan_clock_move $inst $point
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [scan_clock_output $inst] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::scan_clock_cells $name
+  return $inst
+}
+
+proc scan_clock_move {inst point} {
+  lassign $point x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * 1000) - [$master getWidth] / 2}] \
+    [expr {round($y * 1000) - [$master getHeight] / 2}]
+}
+
 # Register clock pins and SRAM clock pins behind a net, through buffers,
 # gates and clock gates
 proc scan_clock_sinks {nets} {
@@ -285,55 +313,43 @@ proc scan_clock_trunk {} {
   }
   puts "scan clock: [llength $repeaters] old buffers removed, [llength $leaves] mux inputs"
 
-  # Root at the port, one driver beside each domain's muxes, repeaters between
+  # The muxes stand beside their clock pins along the north edge, so one
+  # buffer at the port drives them all
   set box [$port getBBox]
   set root_point [scan_clock_clear [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
-    [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    [expr {[lindex $::scan_clock_core 3] - $::env(PORT_CLOCK_INSET)}]]
   set root [scan_clock_insert $::env(SCAN_CLOCK_BUFFER) [lmap leaf $leaves {scan_clock_pin [lindex $leaf 0]}] \
     $root_point scan_clock_root]
-  set step $::env(SCAN_CLOCK_STEP)
-  set drivers [dict create]
   dict for {domain pins} $groups {
-    set xs [lmap iterm $pins {lindex [scan_clock_centre [$iterm getInst]] 0}]
-    set ys [lmap iterm $pins {lindex [scan_clock_centre [$iterm getInst]] 1}]
-    set target [scan_clock_clear [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set driver [scan_clock_insert $::env(SCAN_CLOCK_BUFFER) [lmap iterm $pins {scan_clock_pin $iterm}] \
-      $target scan_clock_$domain]
-    dict set drivers $domain $driver
-    set way [scan_clock_way $root_point $target]
-    set length [scan_clock_way_length $way]
-    # Repeaters at whole steps from the root, the last within one and a
-    # half steps of the driver; each goes in ahead of the one after it
-    set points {}
-    for {set s $step} {$s < $length - $step / 2.0} {set s [expr {$s + $step}]} {
-      lappend points [scan_clock_clear {*}[scan_clock_along $way $s]]
+    foreach iterm $pins {
+      lassign [scan_clock_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - [lindex $root_point 0]) + abs($y - [lindex $root_point 1])}]
+      if {$distance > $::env(SCAN_CLOCK_REACH)} {
+        error [format "scan clock: mux %s stands %.0f um from the clk_scan pin" [[$iterm getInst] getName] $distance]
+      }
     }
-    set next $driver
-    foreach point [lreverse $points] {
-      set next [scan_clock_insert $::env(SCAN_CLOCK_REPEATER) [list [scan_clock_pin [$next findITerm A]]] \
-        $point scan_clock_${domain}_repeater]
-    }
-    set count [llength $points]
-    puts [format "scan clock: %s, %d muxes, way %.0f um, %d repeaters" $domain [llength $pins] $length $count]
   }
 
-  # Balance the branches in the shift mode
+  # Balance the branches in the shift mode, each measured from its muxes'
+  # clock input
   set_mode shift
   estimate_parasitics -placement
   set behind [dict create]
-  dict for {domain driver} $drivers {
-    set sinks [scan_clock_sinks [list [[scan_clock_output $driver] getNet]]]
+  dict for {domain pins} $groups {
+    set sinks {}
+    foreach iterm $pins {
+      lappend sinks {*}[scan_clock_sinks [list [[scan_clock_output [$iterm getInst]] getNet]]]
+    }
     if {[llength $sinks] == 0} {
       error "scan clock: no register behind the $domain muxes"
     }
-    set start [scan_clock_arrival [$driver findITerm A]]
+    set start [scan_clock_arrival [lindex $pins 0]]
     set total 0.0
     foreach sink $sinks {
       set total [expr {$total + [scan_clock_arrival $sink]}]
     }
     dict set behind $domain [expr {$total / [llength $sinks] - $start}]
-    puts [format "scan clock: %s, %d sinks, %.3f ns behind its driver's input, %.3f ns from the port" \
+    puts [format "scan clock: %s, %d sinks, %.3f ns behind its muxes, %.3f ns from the port" \
       $domain [llength $sinks] [dict get $behind $domain] [expr {$total / [llength $sinks]}]]
   }
   # A coarse delay cell, then fine ones, each only where it can't overshoot,
@@ -343,8 +359,8 @@ proc scan_clock_trunk {} {
   set delays [dict create coarse 1.0 fine 0.3]
   for {set round 0} {$round < 40} {incr round} {
     set means [dict create]
-    dict for {domain driver} $drivers {
-      dict set means $domain [expr {[scan_clock_arrival [$driver findITerm A]] + [dict get $behind $domain]}]
+    dict for {domain pins} $groups {
+      dict set means $domain [expr {[scan_clock_arrival [lindex $pins 0]] + [dict get $behind $domain]}]
     }
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set worst ""
@@ -362,12 +378,12 @@ proc scan_clock_trunk {} {
     } else {
       break
     }
-    set driver [dict get $drivers $worst]
-    set before [scan_clock_arrival [$driver findITerm A]]
-    scan_clock_insert [dict get $cells $kind] [list [scan_clock_pin [$driver findITerm A]]] \
-      [scan_clock_centre $driver] scan_clock_${worst}_delay
+    set pins [dict get $groups $worst]
+    set before [scan_clock_arrival [lindex $pins 0]]
+    scan_clock_insert [dict get $cells $kind] [lmap iterm $pins {scan_clock_pin $iterm}] \
+      [scan_clock_centre [[lindex $pins 0] getInst]] scan_clock_${worst}_delay
     estimate_parasitics -placement
-    set added [expr {[scan_clock_arrival [$driver findITerm A]] - $before}]
+    set added [expr {[scan_clock_arrival [lindex $pins 0]] - $before}]
     if {$added <= 0.0} {
       error "scan clock: a delay cell added $added ns"
     }
@@ -377,13 +393,16 @@ proc scan_clock_trunk {} {
   if {$round == 40} {
     error "scan clock: branches not balanced in 40 delay cells"
   }
-  dict for {domain driver} $drivers {
+  dict for {domain pins} $groups {
     puts [format "scan clock: %s, mean arrival %.3f ns at ss in the shift mode" $domain \
-      [expr {[scan_clock_arrival [$driver findITerm A]] + [dict get $behind $domain]}]]
+      [expr {[scan_clock_arrival [lindex $pins 0]] + [dict get $behind $domain]}]]
   }
-  # Later repairs keep the trunk as it is
+  # Later repairs keep the trunk and the muxes as they are
   foreach name $::scan_clock_cells {
     [$::block findInst $name] setDoNotTouch 1
+  }
+  foreach leaf $leaves {
+    [[lindex $leaf 0] getInst] setDoNotTouch 1
   }
   puts "scan clock: [llength $::scan_clock_cells] cells"
   set worst_slew 0.0
