@@ -166,7 +166,7 @@ proc scan_clock_cell {master_name name point loads} {
   set inst [odb::dbInst_create $::block $master $name]
   scan_clock_move $inst $point
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [scan_clock_output $inst] connect $net
   foreach iterm $loads {
