@@ -165,7 +165,10 @@ export DETAILED_ROUTE_ITERATIONS = 64
 export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN = 0.05
-export ECO_MAX_SLEW = 0.44
+# Data nets are held to 0.40 ns of slew: sign-off read a pin at 0.504 ns
+# that the flow read at 0.429 (run 009, under a limit of 0.44), a ratio of
+# 1.17.
+export ECO_MAX_SLEW = 0.40
 
 # Finish
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
