@@ -91,3 +91,12 @@ on. Hold is at ff_n40C_1v95.
      - 5,175 tracks on 4,127 gcell edges above the adjusted capacity, no edge short of tracks
      - 0 router violations, 0 wiring faults; sign-off DRC 0
      - 5.62 (cells, taps and macros, 62% of the core)
+   * - scan muxes at the clock pins, clock-inverter trunks (record 009)
+     - c1b9549 (RTL), 2a0d869 (flow), 5e12c51 (bench)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.212 (sign-off: +0.270)
+     - 0.000
+     - +0.138 (sign-off: +0.129 functional, +0.129 shift)
+     - 5,503 tracks on 2,849 gcell edges in the final global route's congestion report, no edge without capacity (counted otherwise than run 008's)
+     - 0 router violations, 0 wiring faults; sign-off DRC 0
+     - 5.63 (cells, taps and macros, 62% of the core)
