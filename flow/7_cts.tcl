@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/scan_clock.tcl
 source flow/port_clock.tcl
+source flow/clock_tree.tcl
 
 load_stage_corners 6_stitch
 setup_timing
@@ -26,9 +27,14 @@ clock_tree_synthesis \
 setup_timing_propagated
 add_shift_mode
 
-# Scan muxes beside the clock pins and trunks from them to the root gates,
-# then clk_scan's branches to the muxes, balanced in the shift mode
+# Own levels above the builder's leaf buffers, scan muxes beside the clock
+# pins and trunks from them to the root gates, the twins' delay chains
+# trimmed to the new trees, then clk_scan's branches to the muxes, balanced
+# in the shift mode
+own_trees
 port_clock_trunks
+estimate_parasitics -placement
+port_clock_balance -placement
 estimate_parasitics -placement
 scan_clock_trunk
 

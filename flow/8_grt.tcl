@@ -23,7 +23,7 @@ report_stage 8_1_route
 # SRAM pins carry the gate area of the run-time LEF, so nets into them are
 # judged too.
 global_route -start_incremental
-port_clock_balance
+port_clock_balance -global_routing
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 
 # Repairs move cells, so the routes are redone around them

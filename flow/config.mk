@@ -140,6 +140,24 @@ export PORT_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
 export PORT_CLOCK_MUX = sky130_fd_sc_hd__mux2_4
 export PORT_CLOCK_STEP = 1200
 export PORT_CLOCK_INSET = 20
+
+# Own levels of clk_core's tree above the builder's leaf buffers
+# (flow/clock_tree.tcl): clock inverters split from the top down, in twos
+# where the wires are long and in fours below, one inverter to at most
+# 0.30 pF on the placement estimate (met3 at 0.215 fF/um), a clkbuf_16 after
+# the root gate, and inverters of early branches made smaller while they
+# stay within 0.04 ns of the latest and 0.35 ns of slew. Branches of under
+# 500 registers (the twin) keep the builder's tree.
+export OWN_TREE_INVERTER = sky130_fd_sc_hd__clkinv_16
+export OWN_TREE_INVERTERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+export OWN_TREE_GATE = sky130_fd_sc_hd__sdlclkp_4
+export OWN_TREE_GATE_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export OWN_TREE_FANOUTS = clk_core {2 2 4 4 4}
+export OWN_TREE_MIN_SINKS = 500
+export OWN_TREE_MAX_LOAD = 0.30
+export OWN_TREE_WIRE_CAP = 0.000215
+export OWN_TREE_EVEN = 0.04
+export OWN_TREE_MAX_SLEW = 0.35
 export HOLD_SLACK_MARGIN = 0.10
 
 # Routing

@@ -155,9 +155,11 @@ proc port_clock_trunks {} {
 # estimate, through a chain of buffers ahead of the twin. The twin's few
 # registers lie far apart, and routing lengthens their wires more than the
 # gated branch's: on routed run 009 the core's twin came 0.26 ns later on
-# average and set the domain's skew. On the global routes the earlier
-# branches' chains lose buffers next to their gate while that brings the
-# mean arrivals of a domain closer.
+# average and set the domain's skew. Once clk_core's gated branch has its own
+# levels (flow/clock_tree.tcl) it comes some 1.1 ns earlier than the builder
+# had balanced it. After the trees on the placement estimate, and again on
+# the global routes, the later branches' chains lose buffers next to their
+# gate while that brings the mean arrivals of a domain closer.
 proc port_clock_mean {gate} {
   set sinks [scan_clock_sinks [list [[scan_clock_output $gate] getNet]]]
   if {[llength $sinks] == 0} {
@@ -192,7 +194,7 @@ proc port_clock_chain_end {gate} {
   return $driver
 }
 
-proc port_clock_balance {} {
+proc port_clock_balance {estimate} {
   set ::block [ord::get_db_block]
   set domains [dict create]
   foreach inst [$::block getInsts] {
@@ -249,12 +251,12 @@ proc port_clock_balance {} {
         set before [scan_clock_arrival $clock_pin]
         $clock_pin disconnect
         $clock_pin connect $above
-        estimate_parasitics -global_routing
+        estimate_parasitics $estimate
         set gain [expr {$before - [scan_clock_arrival $clock_pin]}]
         if {$mean - $target < $gain / 2.0} {
           $clock_pin disconnect
           $clock_pin connect $net
-          estimate_parasitics -global_routing
+          estimate_parasitics $estimate
           break
         }
         odb::dbInst_destroy $buffer
