@@ -33,6 +33,9 @@ add_shift_mode
 # in the shift mode
 own_trees
 port_clock_trunks
+if {$::env(OWN_TREE_GATE_OFFSET) > 0} {
+  own_tree_gate_trunks
+}
 estimate_parasitics -placement
 port_clock_balance -placement
 estimate_parasitics -placement

@@ -11,12 +11,20 @@
 # each higher node inverters at the middle of its children's box, which
 # gives its branches lengths as near equal as the box allows; branches that
 # together load one inverter over the limit are shared out among several,
-# side by side. The count of levels is even, so that the leaf buffers see
-# the clock upright, and the root gate moves beside the top node.
-
-# On the link domains the same levels gained nothing at the latest register
-# and spread their registers by 0.4 to 0.6 ns (run 010), so the builder's
-# trees stay there.
+# side by side. The count of inversions down to the registers is even.
+#
+# The root gate then stands beside its scan mux at the clock pin and drives
+# a trunk of its own to the top node (own_tree_gate_trunks), so that its
+# light load keeps it fast and the trunk's last stage drives the top
+# inverters; the port's trunk feeds the twin alone. With no offset the gate
+# stays beside the top node behind a clkbuf_16, since its own edge into the
+# top inverters read 0.40 ns at ss (run 010's trials).
+#
+# The leaf buffers can be replaced by clock inverters (OWN_TREE_LEAF), which
+# saves a level; on run 010's trials that loaded single branches to 0.45 to
+# 0.57 pF and read 0.44 ns of slew, so the buffers stay. On the link domains
+# the same levels gained nothing at the latest register and spread their
+# registers by 0.4 to 0.6 ns, so the builder's trees stay there.
 
 proc own_tree_pin_cap {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -239,9 +247,25 @@ proc own_tree_build {gate tag fanouts} {
   set old_nets [lmap inst $upper {[scan_clock_output $inst] getNet}]
   set nodes {}
   set direct 0
+  set leaf_master $::env(OWN_TREE_LEAF)
+  set swapped 0
   foreach iterm $leaves {
-    if {![scan_clock_is_repeater [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    if {![scan_clock_is_repeater [[$inst getMaster] getName]]} {
       incr direct
+    } elseif {$leaf_master ne "" && [[$inst getMaster] getName] ne $leaf_master} {
+      # The leaf buffer gives way to a clock inverter of its own place
+      set output [[scan_clock_output $inst] getNet]
+      set name [$inst getName]
+      set point [scan_clock_centre $inst]
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $leaf_master] $name]
+      scan_clock_move $inst $point
+      $inst setPlacementStatus PLACED
+      [scan_clock_output $inst] connect $output
+      set iterm [$inst findITerm A]
+      incr swapped
     }
     $iterm disconnect
     lappend nodes [list $iterm {*}[scan_clock_centre [$iterm getInst]] [own_tree_pin_cap $iterm]]
@@ -258,7 +282,8 @@ proc own_tree_build {gate tag fanouts} {
   # The fan-outs from the top, the bottom groups taking what is left; the
   # count of inverters on each path must be even
   set depth [llength $fanouts]
-  if {$depth % 2 == 0} {
+  set inversions [expr {$depth + 1 + ($leaf_master ne "" && [scan_clock_is_inverter $leaf_master])}]
+  if {$inversions % 2 != 0} {
     error "own tree: $tag would see its clock inverted behind [expr {$depth + 1}] levels"
   }
   set tree [own_tree_split $nodes $fanouts]
@@ -275,13 +300,14 @@ proc own_tree_build {gate tag fanouts} {
   # into two of them read 0.40 ns at ss on the routed layout
   set buffer [scan_clock_cell $::env(OWN_TREE_GATE_BUFFER) own_tree_${tag}_root $top_point $top_pins]
   [$buffer findITerm A] connect $root_net
+  lappend ::own_tree_roots [list $gate $tag $top_point]
   set report {}
   for {set height [expr {$depth + 1}]} {$height >= 1} {incr height -1} {
     set loads $::own_tree_loads($tag,$height)
     lappend report [format "%d at %.3f pF at most" [llength $loads] [tcl::mathfunc::max {*}$loads]]
   }
-  puts [format "own tree: %s, %d old cells, %d leaves (%d sinks without a leaf buffer), %d levels, top at (%.0f, %.0f), %d doubled nodes: %s" \
-    $tag [llength $upper] [llength $leaves] $direct [expr {$depth + 1}] {*}$top_point \
+  puts [format "own tree: %s, %d old cells, %d leaves (%d sinks without a leaf buffer, %d leaf buffers made inverters), %d levels, top at (%.0f, %.0f), %d doubled nodes: %s" \
+    $tag [llength $upper] [llength $leaves] $direct $swapped [expr {$depth + 1}] {*}$top_point \
     $::own_tree_doubled($tag) [join $report ", "]]
   return [expr {$depth + 1}]
 }
@@ -360,6 +386,7 @@ proc own_trees {} {
   set ::scan_clock_cells {}
   scan_clock_floorplan
   set ports [dict keys $::env(OWN_TREE_FANOUTS)]
+  set ::own_tree_roots {}
   set branches {}
   foreach inst [$::block getInsts] {
     if {![regexp {__sdlclkp_\d+$} [[$inst getMaster] getName]]} {
@@ -411,6 +438,88 @@ proc own_trees {} {
     if {$built == 0} {
       error "own tree: no branch of $port holds $::env(OWN_TREE_MIN_SINKS) sinks"
     }
+  }
+  foreach name $::scan_clock_cells {
+    [$::block findInst $name] setDoNotTouch 1
+  }
+}
+
+# The root gate beside its scan mux at the clock pin, where it drives a
+# trunk of its own to the top node in place of the buffer beside it. The
+# port's trunk then feeds the twin alone.
+proc own_tree_gate_trunks {} {
+  set ::block [ord::get_db_block]
+  set ::scan_clock_cells {}
+  scan_clock_floorplan
+  foreach root $::own_tree_roots {
+    lassign $root gate tag top_point
+    set net [[$gate findITerm CLK] getNet]
+    set mux "NULL"
+    for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[regexp {__mux2i?_} [[$driver getMaster] getName]]} {
+        set mux $driver
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$mux eq "NULL"} {
+      error "own tree: no scan mux ahead of [$gate getName]"
+    }
+    set buffer [$::block findInst own_tree_${tag}_root]
+    set top_net [[scan_clock_output $buffer] getNet]
+    set loads {}
+    foreach iterm [$top_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    # The tree's cells are kept from repairs; they are freed for the rewiring
+    # and kept again after it
+    set kept [lmap iterm $loads {$iterm getInst}]
+    foreach inst [concat $kept [list $buffer $gate]] {
+      $inst setDoNotTouch 0
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $top_net
+    lassign [scan_clock_centre $mux] mux_x mux_y
+    set gate_point [scan_clock_clear $mux_x [expr {$mux_y - $::env(OWN_TREE_GATE_OFFSET)}]]
+    scan_clock_move $gate $gate_point
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[scan_clock_output $mux] getNet]
+
+    # Clock inverters evenly spaced at no more than the trunk step, the first
+    # a buffer over an odd count, as in the ports' trunks
+    set way [scan_clock_way $gate_point $top_point]
+    set length [scan_clock_way_length $way]
+    set segments [expr {max(1, int(ceil($length / double($::env(PORT_CLOCK_STEP)))))}]
+    set nodes $loads
+    for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
+      set point [scan_clock_clear {*}[scan_clock_along $way [expr {$length * $k / $segments}]]]
+      set next [scan_clock_cell $::env(PORT_CLOCK_INVERTER) own_tree_${tag}_trunk_$k $point $nodes]
+      set nodes [list [$next findITerm A]]
+    }
+    set first_cell [expr {$segments % 2 ? $::env(PORT_CLOCK_BUFFER) : $::env(PORT_CLOCK_INVERTER)}]
+    set first [scan_clock_cell $first_cell own_tree_${tag}_trunk_0 \
+      [scan_clock_clear [lindex $gate_point 0] [expr {[lindex $gate_point 1] - 4.0}]] $nodes]
+    [$first findITerm A] connect [[scan_clock_output $gate] getNet]
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
+    puts [format "own tree: %s, root gate beside its mux, trunk of %.0f um in %d stages to the top node" \
+      $tag $length $segments]
   }
   foreach name $::scan_clock_cells {
     [$::block findInst $name] setDoNotTouch 1

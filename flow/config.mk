@@ -132,26 +132,32 @@ export SCAN_CLOCK_TRIM = sky130_fd_sc_hd__clkbuf_2
 # evenly at most 1200 um apart (about 0.26 pF of met3 and the next input a
 # segment) keep the edge near 0.3 ns at ss, each stage about 0.35 ns against
 # 0.5 for a clkbuf_16 into the same load. The tree builder sizes the mux for
-# the light load beside the gates, so it gets the RTL's mux2_4 back at the
-# pin, where it drives the first stage.
+# the light load beside the gates; at the pin it takes mux2_8, the same
+# function at twice the RTL's mux2_4 drive, which reaches the first stage
+# 0.07 ns sooner at ss (0.40 against 0.48 ns into 0.04 pF from Liberty).
 export PORT_CLOCK_PORTS = clk_core clk_fe0 clk_fe1 clk_mrg
 export PORT_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export PORT_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
-export PORT_CLOCK_MUX = sky130_fd_sc_hd__mux2_4
+export PORT_CLOCK_MUX = sky130_fd_sc_hd__mux2_8
 export PORT_CLOCK_STEP = 1200
 export PORT_CLOCK_INSET = 20
 
 # Own levels of clk_core's tree above the builder's leaf buffers
 # (flow/clock_tree.tcl): clock inverters split from the top down, in twos
 # where the wires are long and in fours below, one inverter to at most
-# 0.30 pF on the placement estimate (met3 at 0.215 fF/um), a clkbuf_16 after
-# the root gate, and inverters of early branches made smaller while they
-# stay within 0.04 ns of the latest and 0.35 ns of slew. Branches of under
-# 500 registers (the twin) keep the builder's tree.
+# 0.30 pF on the placement estimate (met3 at 0.215 fF/um), and inverters of
+# early branches made smaller while they stay within 0.04 ns of the latest
+# and 0.35 ns of slew. The root gate stands 12 um below its scan mux and
+# drives a trunk of its own to the top node (with an offset of 0 it would
+# stay beside the top node behind a clkbuf_16). The builder's leaf buffers
+# stay (OWN_TREE_LEAF empty; naming a clock inverter replaces them). Branches
+# of under 500 registers (the twin) keep the builder's tree.
 export OWN_TREE_INVERTER = sky130_fd_sc_hd__clkinv_16
 export OWN_TREE_INVERTERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
 export OWN_TREE_GATE = sky130_fd_sc_hd__sdlclkp_4
 export OWN_TREE_GATE_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export OWN_TREE_GATE_OFFSET = 12
+export OWN_TREE_LEAF =
 export OWN_TREE_FANOUTS = clk_core {2 2 4 4 4}
 export OWN_TREE_MIN_SINKS = 500
 export OWN_TREE_MAX_LOAD = 0.30
