@@ -112,8 +112,9 @@ case.
        counted in shift mode as well, where clk_scan runs through it (the
        plan, section Clock insertion and skew).
      - the clock skew and insertion script over all registers and macro clock
-       pins, every corner, both modes; on run 009 skew is within 0.6 ns
+       pins, every corner, both modes; on run 010 skew is within 0.6 ns
        everywhere, and insertion at ss within budget on clk_mrg alone
+       (clk_core 4.19 ns against 4.0)
    * - R11
      - Setting ROWS to the value nearest 90,000 placed cells picked 7 once
        placement added its 6%, which gives nine SRAMs. The link stage

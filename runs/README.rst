@@ -100,3 +100,12 @@ on. Hold is at ff_n40C_1v95.
      - 5,503 tracks on 2,849 gcell edges in the final global route's congestion report, no edge without capacity (counted otherwise than run 008's)
      - 0 router violations, 0 wiring faults; sign-off DRC 0
      - 5.63 (cells, taps and macros, 62% of the core)
+   * - own levels of clk_core's tree, its gate at the pin, mux2_8 (record 010)
+     - c1b9549 (RTL), f280394 (flow), 5e12c51 (bench)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.103 (sign-off: +0.091)
+     - 0.000
+     - +0.133 (sign-off: +0.120 functional, +0.120 shift)
+     - 5,267 tracks on 2,864 gcell edges in the final global route's congestion report, no edge without capacity
+     - 0 router violations, 0 wiring faults; sign-off DRC 0
+     - 5.62 (cells, taps and macros, 62% of the core)

@@ -1,15 +1,15 @@
 name,figure,value
 ctf,bench_bin_cycles,14.3
-ctf,cell_area_um2,2.68354e+06
+ctf,cell_area_um2,2.67296e+06
 ctf,core_area_um2,9.07356e+06
 ctf,die_area_um2,9.20407e+06
-ctf,excepted_endpoints,7040
+ctf,excepted_endpoints,7014
 ctf,exceptions,24
-ctf,hold_slack_ns,0.128758
+ctf,hold_slack_ns,0.119705
 ctf,max_delays_ns,49.98
 ctf,period_ns,9.98
-ctf,power_mw,440.478
-ctf,setup_slack_ns,0.27034
+ctf,power_mw,436.635
+ctf,setup_slack_ns,0.091271
 ctf,synth_cells,136338
-ctf,timed_endpoints,244614
-ctf,wire_length_um,1.20676e+07
+ctf,timed_endpoints,244594
+ctf,wire_length_um,1.21141e+07
