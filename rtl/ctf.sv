@@ -62,6 +62,7 @@ module ctf
   logic core_drain;
   logic core_clean;
   logic core_resume;
+  logic core_flush;
   logic core_ack;
 
   logic mrg_clk_free;
@@ -82,6 +83,9 @@ module ctf
   logic [GROUPS-1:0] fe_heartbeat;
   logic [GROUPS-1:0] fe_hold;
   logic [GROUPS-1:0] fe_sub_ack;
+  logic [GROUPS-1:0] fe_present;
+  logic [GROUPS-1:0] link_present;
+  logic [GROUPS-1:0] link_lost;
 
   logic [GROUPS-1:0] rst_fe_pin_n;
   logic [GROUPS-1:0] stop_req_fe;
@@ -101,6 +105,7 @@ module ctf
     .clk_gated  (core_clk),
     .drain      (core_drain),
     .resume     (core_resume),
+    .flush      (core_flush),
     .stop_ack   (core_ack),
     .heartbeat  ()
   );
@@ -126,6 +131,7 @@ module ctf
     .clk_gated  (mrg_clk),
     .drain      (mrg_drain),
     .resume     (mrg_resume),
+    .flush      (),
     .stop_ack   (mrg_ack),
     .heartbeat  ()
   );
@@ -198,6 +204,7 @@ module ctf
       .clk_gated  (fe_clk[g]),
       .drain      (fe_drain[g]),
       .resume     (fe_resume[g]),
+      .flush      (),
       .stop_ack   (fe_ack[g]),
       .heartbeat  (fe_heartbeat[g])
     );
@@ -223,11 +230,22 @@ module ctf
       .rst_out_n  (core_clear_fe_n[g])
     );
 
+    // The core's finding that this link's clock was lost, released on the
+    // link clock once the core sees it again. It comes from a core register,
+    // which shifts in scan mode, so test_mode keeps it off the reset pins.
+    ctf_reset_sync u_present (
+      .clk        (fe_clk_free[g]),
+      .rst_in_n   (~link_lost[g] | test_mode),
+      .test_mode  (test_mode),
+      .rst_out_n  (fe_present[g])
+    );
+
     ctf_ingest #(.GROUP(g)) u_ingest (
       .clk          (fe_clk[g]),
       .clk_free     (fe_clk_free[g]),
       .rst_n        (fe_rst_n[g]),
       .peer_clear_n (core_clear_fe_n[g]),
+      .present      (fe_present[g]),
       .drain        (fe_drain[g]),
       .resume       (fe_resume[g]),
       .clean        (fe_clean[g]),
@@ -291,7 +309,6 @@ module ctf
   logic [GROUPS-1:0][BIN_W-1:0]   ev_bin;
   logic [GROUPS-1:0][3:0]         ev_index;
   logic [GROUPS-1:0][BEAT_W-1:0]  ev_samples;
-  logic [GROUPS-1:0]              link_present;
   logic                           feed_clean;
   logic [BIN_W-1:0]               bin_now;
   logic [GROUPS-1:0][4:0]         marker_phase;
@@ -308,6 +325,7 @@ module ctf
     .rst_n          (core_rst_n),
     .drain          (core_drain),
     .resume         (core_resume),
+    .flush          (core_flush),
     .clean          (feed_clean),
     .offset         (group_offset),
     .dt_lo          (dt_lo),
@@ -320,6 +338,7 @@ module ctf
     .heartbeat      (fe_heartbeat),
     .stop_req_fe    (stop_req_fe),
     .link_present   (link_present),
+    .link_lost      (link_lost),
     .sub_ack        (fe_sub_ack),
     .hold           (fe_hold),
     .ev_beat        (ev_beat),

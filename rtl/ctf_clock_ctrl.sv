@@ -3,7 +3,9 @@
 // controller opens and closes and an always-open twin for the logic that must
 // run while the domain is stopped. On a stop request the controller raises
 // drain, closes the gate at the domain's clean point and acknowledges, and it
-// reopens the gate and pulses resume when the request falls.
+// reopens the gate and pulses resume when the request falls. A stop requested
+// during reset keeps the gate closed from the release, and its end pulses
+// flush in place of resume.
 module ctf_clock_ctrl
   import ctf_pkg::*;
 (
@@ -18,6 +20,7 @@ module ctf_clock_ctrl
   output logic clk_gated,
   output logic drain,
   output logic resume,
+  output logic flush,
   output logic stop_ack,
   output logic heartbeat
 );
@@ -77,6 +80,7 @@ module ctf_clock_ctrl
   logic drain_next;
   logic stop_ack_next;
   logic resume_next;
+  logic flush_next;
   logic resume_pending_next;
 
   always_comb begin
@@ -84,6 +88,7 @@ module ctf_clock_ctrl
     drain_next = drain;
     stop_ack_next = stop_ack;
     resume_next = 1'b0;
+    flush_next = 1'b0;
     resume_pending_next = resume_pending;
     if (!hold_n) begin
       enable_next = 1'b0;
@@ -95,6 +100,7 @@ module ctf_clock_ctrl
       drain_next = 1'b0;
       stop_ack_next = 1'b0;
       resume_next = ~enable & resume_pending;
+      flush_next = ~enable & ~resume_pending & stop_ack;
       resume_pending_next = 1'b0;
     end else begin
       drain_next = 1'b1;
@@ -112,12 +118,14 @@ module ctf_clock_ctrl
       drain <= 1'b0;
       stop_ack <= 1'b0;
       resume <= 1'b0;
+      flush <= 1'b0;
       resume_pending <= 1'b0;
     end else begin
       enable <= enable_next;
       drain <= drain_next;
       stop_ack <= stop_ack_next;
       resume <= resume_next;
+      flush <= flush_next;
       resume_pending <= resume_pending_next;
     end
   end

@@ -445,18 +445,18 @@ module ctf_config
     always_ff @(posedge clk or negedge channel_rst_n) begin
       if (!channel_rst_n) begin
         tag <= 2'b00;
-        write <= 1'b0;
-        address <= '0;
-        write_data <= '0;
-      end else begin
-        if (channel_load[g]) begin
-          write <= head_write;
-          address <= head.address[7:0];
-          write_data <= head.data;
-        end
-        if (channel_advance[g]) begin
-          tag <= {tag[0], ~tag[1]};
-        end
+      end else if (channel_advance[g]) begin
+        tag <= {tag[0], ~tag[1]};
+      end
+    end
+
+    // The request takes no reset, since the link may take it in the cycle in
+    // which the core's reset is asserted; it stays as sent.
+    always_ff @(posedge clk) begin
+      if (channel_load[g]) begin
+        write <= head_write;
+        address <= head.address[7:0];
+        write_data <= head.data;
       end
     end
 

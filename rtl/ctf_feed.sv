@@ -13,6 +13,7 @@ module ctf_feed
   input  logic                           rst_n,
   input  logic                           drain,
   input  logic                           resume,
+  input  logic                           flush,
   output logic                           clean,
   input  logic [GROUPS-1:0][4:0]         offset,
   input  logic signed [2:0]              dt_lo,
@@ -25,6 +26,7 @@ module ctf_feed
   input  logic [GROUPS-1:0]              heartbeat,
   input  logic [GROUPS-1:0]              stop_req_fe,
   output logic [GROUPS-1:0]              link_present,
+  output logic [GROUPS-1:0]              link_lost,
   output logic [GROUPS-1:0]              sub_ack,
   output logic [GROUPS-1:0]              hold,
   output logic [GROUPS-1:0]              ev_beat,
@@ -67,6 +69,7 @@ module ctf_feed
       .heartbeat (heartbeat[g]),
       .stop_req  (stop_req_fe[g]),
       .present   (link_present[g]),
+      .lost      (link_lost[g]),
       .sub_ack   (sub_ack[g]),
       .hold      (hold[g])
     );
@@ -103,7 +106,7 @@ module ctf_feed
   logic       words_blocked;
 
   assign jump = wrap & (jump_pending | resume);
-  assign words_blocked = resume | (settle != 2'd0);
+  assign words_blocked = resume | flush | (settle != 2'd0);
 
   // The FIFO's pointer synchronizers stood still while the clock was
   // gated, so the levels are taken only once they have seen two edges
@@ -113,7 +116,7 @@ module ctf_feed
       jump_pending <= 1'b0;
       time_stale <= 1'b0;
     end else begin
-      if (resume) begin
+      if (resume || flush) begin
         settle <= 2'd2;
       end else if (settle != 2'd0) begin
         settle <= settle - 2'd1;
@@ -270,7 +273,7 @@ module ctf_feed
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         queue_valid <= '0;
-      end else if (resume) begin
+      end else if (resume || flush) begin
         queue_valid <= '0;
       end else if (take) begin
         queue_valid <= {1'b0, queue_valid[1] | push};
@@ -301,6 +304,7 @@ module ctf_feed
     logic             head_valid;
     logic [1:0]       head_kind;
     logic [BEAT_W-1:0] head_beat;
+    logic             head_key;
     logic [BIN_W-1:0] bin_delta;
     logic             same_bin;
     logic             window_passed;
@@ -311,6 +315,7 @@ module ctf_feed
     assign head_valid = queue_valid[0];
     assign head_kind = queue_head[FIFO_W-1 -: 2];
     assign head_beat = queue_head[BEAT_W-1:0];
+    assign head_key = (head_kind == WORD_CONFIG_END) & head_beat[CONFIG_KEY_BIT];
     assign bin_delta = group_bin - next_bin;
     assign same_bin = (bin_delta == '0);
     assign window_passed = ~bin_delta[BIN_W-1] & ~same_bin;
@@ -375,7 +380,7 @@ module ctf_feed
               end
             end
             FRAME_CONFIG: begin
-              if (head_kind == WORD_COMMAND || head_kind == WORD_CONFIG_END) begin
+              if ((head_kind == WORD_COMMAND || head_kind == WORD_CONFIG_END) && !head_key) begin
                 take = 1'b1;
                 config_emit = 1'b1;
                 if (head_kind == WORD_CONFIG_END) begin
@@ -403,18 +408,18 @@ module ctf_feed
                     state_next = FRAME_SKIP_DATA;
                   end
                 end
+                // Commands with no key before them are the rest of a frame cut short
                 WORD_COMMAND: begin
-                  if (state == FRAME_SKIP_CONFIG) begin
-                    state_next = FRAME_SKIP_CONFIG;
+                  state_next = FRAME_SKIP_CONFIG;
+                end
+                WORD_CONFIG_END: begin
+                  if (!head_key) begin
+                    state_next = FRAME_IDLE;
                   end else if (g != 0 || drain) begin
                     state_next = FRAME_SKIP_CONFIG;
                   end else begin
-                    config_emit = 1'b1;
                     state_next = FRAME_CONFIG;
                   end
-                end
-                WORD_CONFIG_END: begin
-                  state_next = FRAME_IDLE;
                 end
                 default: begin
                   if (state == FRAME_SKIP_CONFIG) begin
@@ -476,7 +481,7 @@ module ctf_feed
         wait_count <= '0;
         discard_marker <= 1'b0;
       end else begin
-        if (resume) begin
+        if (resume || flush) begin
           state <= FRAME_IDLE;
         end else begin
           state <= state_next;
@@ -490,7 +495,7 @@ module ctf_feed
           frame_index <= (state == FRAME_DATA) ? frame_index + 4'd1 : 4'd1;
         end
 
-        if ((state == FRAME_DATA || state == FRAME_CONFIG) && !head_valid && !resume) begin
+        if ((state == FRAME_DATA || state == FRAME_CONFIG) && !head_valid && !resume && !flush) begin
           if (wait_count != LATE_LIMIT) begin
             wait_count <= wait_count + 3'd1;
           end
@@ -498,7 +503,7 @@ module ctf_feed
           wait_count <= '0;
         end
 
-        if (resume) begin
+        if (resume || flush) begin
           discard_marker <= 1'b1;
         end else if (marker_taken) begin
           discard_marker <= 1'b0;
@@ -610,6 +615,6 @@ module ctf_feed
   end
 
   // Clean point
-  assign clean = drain & ~resume & ~jump_pending & ~time_stale & (settle == 2'd0) & (&quiet_groups);
+  assign clean = drain & ~resume & ~flush & ~jump_pending & ~time_stale & (settle == 2'd0) & (&quiet_groups);
 
 endmodule

@@ -14,6 +14,7 @@ module ctf_ingest
   input  logic              clk_free,
   input  logic              rst_n,
   input  logic              peer_clear_n,
+  input  logic              present,
   input  logic              drain,
   input  logic              resume,
   output logic              clean,
@@ -35,8 +36,14 @@ module ctf_ingest
   localparam int PEDESTALS = ROWS_PER_GROUP * PADS;
 
   logic clear_n;
+  logic pipe_clear_n;
 
   assign clear_n = rst_n & peer_clear_n;
+
+  // From the core's finding that this link's clock was lost until it has seen
+  // it again, nothing sampled reaches the FIFO: a loss freezes beats in the
+  // pipeline, and they would come out after the return in a later bin.
+  assign pipe_clear_n = clear_n & present;
 
   // Group registers
   logic [SAMPLE_W-1:0] pedestal [PEDESTALS];
@@ -99,18 +106,24 @@ module ctf_ingest
       in_frame <= 1'b0;
       next_index <= '0;
       config_frame <= 1'b0;
-      write_frame <= 1'b0;
     end else if (resume) begin
       in_frame <= 1'b0;
     end else if (start_data | start_config) begin
       in_frame <= 1'b1;
       next_index <= 4'd1;
       config_frame <= start_config;
-      write_frame <= ~drain;
     end else if (framing_error | check_failed) begin
       in_frame <= 1'b0;
     end else if (continue_frame) begin
       next_index <= next_index + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge pipe_clear_n) begin
+    if (!pipe_clear_n) begin
+      write_frame <= 1'b0;
+    end else if (!resume && (start_data || start_config)) begin
+      write_frame <= ~drain;
     end
   end
 
@@ -138,6 +151,8 @@ module ctf_ingest
   always_comb begin
     if (pin_first) begin
       framed_kind_next = WORD_MARKER;
+    end else if (start_config) begin
+      framed_kind_next = WORD_CONFIG_END;
     end else if (!config_frame) begin
       framed_kind_next = WORD_DATA;
     end else if (next_index == 4'd15) begin
@@ -147,17 +162,25 @@ module ctf_ingest
     end
   end
 
-  assign framed_data_next = check_beat ? {{(BEAT_W - 1){1'b0}}, check_match} : pin_data;
+  always_comb begin
+    if (check_beat) begin
+      framed_data_next = {{(BEAT_W - 1){1'b0}}, check_match};
+    end else if (start_config) begin
+      framed_data_next = BEAT_W'(1) << CONFIG_KEY_BIT;
+    end else begin
+      framed_data_next = pin_data;
+    end
+  end
 
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge pipe_clear_n) begin
+    if (!pipe_clear_n) begin
       framed_valid <= 1'b0;
       framed_kind <= WORD_DATA;
       framed_start <= 1'b0;
     end else begin
-      framed_valid <= (start_data & ~drain) | (continue_frame & write_frame);
+      framed_valid <= ((start_data | start_config) & ~drain) | (continue_frame & write_frame);
       framed_kind <= framed_kind_next;
-      framed_start <= pin_first | (config_frame & (next_index == 4'd1));
+      framed_start <= pin_first | start_config;
     end
   end
 
@@ -179,8 +202,8 @@ module ctf_ingest
 
   assign framed_is_data = (framed_kind == WORD_DATA) | (framed_kind == WORD_MARKER);
 
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge pipe_clear_n) begin
+    if (!pipe_clear_n) begin
       difference_valid <= 1'b0;
       difference_kind <= WORD_DATA;
       difference_start <= 1'b0;
@@ -222,8 +245,8 @@ module ctf_ingest
 
   assign difference_is_data = (difference_kind == WORD_DATA) | (difference_kind == WORD_MARKER);
 
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge pipe_clear_n) begin
+    if (!pipe_clear_n) begin
       word_valid <= 1'b0;
       word_kind <= WORD_DATA;
       word_start <= 1'b0;
@@ -320,16 +343,22 @@ module ctf_ingest
   always_ff @(posedge clk_free or negedge clear_n) begin
     if (!clear_n) begin
       ack_tag <= '0;
-      ack_rdata <= '0;
       served_tag <= '0;
       answering <= 1'b0;
     end else if (request_pending) begin
-      ack_rdata <= answer;
       served_tag <= tag_seen;
       answering <= 1'b1;
     end else if (answering) begin
       ack_tag <= served_tag;
       answering <= 1'b0;
+    end
+  end
+
+  // The answer takes no reset: the core may take it in the cycle in which
+  // this side's reset is asserted, so it stays as sent.
+  always_ff @(posedge clk_free) begin
+    if (request_pending) begin
+      ack_rdata <= answer;
     end
   end
 

@@ -5,6 +5,7 @@ module ctf_link_watch (
   input  logic heartbeat,
   input  logic stop_req,
   output logic present,
+  output logic lost,
   output logic sub_ack,
   output logic hold
 );
@@ -46,12 +47,14 @@ module ctf_link_watch (
       beat_last <= 1'b0;
       quiet <= ABSENT_AFTER;
       present <= 1'b0;
+      lost <= 1'b0;
       sub_ack <= 1'b0;
       hold <= 1'b0;
     end else begin
       beat_last <= beat_seen;
       quiet <= quiet_next;
       present <= (quiet_next != ABSENT_AFTER);
+      lost <= (quiet_next == ABSENT_AFTER) & (lost | present);
       sub_ack <= request & (sub_ack | ~present);
       hold <= (request & ~present) | (hold & (request | ~present));
     end

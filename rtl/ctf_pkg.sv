@@ -21,10 +21,12 @@ package ctf_pkg;
   localparam logic [1:0] WORD_DATA = 2'd0;
   localparam logic [1:0] WORD_MARKER = 2'd1;
   localparam logic [1:0] WORD_COMMAND = 2'd2;
+  // A configuration frame's key is written as an end word with bit 1 set
   localparam logic [1:0] WORD_CONFIG_END = 2'd3;
 
   // Configuration frame
   localparam logic [BEAT_W-1:0] CONFIG_KEY = 80'hC0F1_0000_0000_0000_0000;
+  localparam int CONFIG_KEY_BIT = 1;
   localparam logic [1:0] OP_NONE = 2'd0;
   localparam logic [1:0] OP_WRITE = 2'd1;
   localparam logic [1:0] OP_READ = 2'd2;
