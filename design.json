@@ -58,7 +58,11 @@
       "+test=asym",
       "+test=overflow",
       "+test=stop_all",
-      "+test=core_phase"
+      "+test=core_phase",
+      "+test=ack_reset",
+      "+test=config_late_key",
+      "+test=link_loss_marker",
+      "+test=stop_in_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -127,6 +127,7 @@ module ctf_tb;
 
   // Expected counts of the run
   int expected_framing [GROUPS];
+  int framing_slack [GROUPS];
   int expected_bad_check;
   int expected_busy_drop;
   int expected_restarts;
@@ -256,6 +257,7 @@ module ctf_tb;
   ctf_command pending [int];
   bit forbidden_tag [int];
   bit optional_tag [int];
+  int watched_tag [int];
 
   always @(negedge clk_mrg) begin
     if (ready_mode == READY_ALWAYS) mrg_ready <= 1'b1;
@@ -302,6 +304,10 @@ module ctf_tb;
     int tag;
     ctf_command command;
     tag = int'(record[55:48]);
+    if (watched_tag.exists(tag)) begin
+      watched_tag[tag]++;
+      return;
+    end
     if (forbidden_tag.exists(tag)) begin
       error($sformatf("a dropped configuration frame gave a record: %s", record_text(record)));
       return;
@@ -318,6 +324,7 @@ module ctf_tb;
     end
     if (record[60:56] != 5'd0) error($sformatf("read-back bits 60:56 not zero: %s", record_text(record)));
     command.done = 1;
+    command.done_ns = $realtime;
     command.error = record[61];
     command.result = record[31:0];
     if (record[61] && record[31:0] != 32'd0) error($sformatf("error read-back with data: %s", record_text(record)));
@@ -957,8 +964,9 @@ module ctf_tb;
         int base;
         if (group_blocked[g]) continue;
         base = ADDRESS_GROUP_BASE + 256 * g;
-        if (counter[base + GROUP_FRAMING] != expected_framing[g]) begin
-          error($sformatf("group %0d framing errors read %0d, expected %0d", g, counter[base + GROUP_FRAMING], expected_framing[g]));
+        if (counter[base + GROUP_FRAMING] < expected_framing[g] || counter[base + GROUP_FRAMING] > expected_framing[g] + framing_slack[g]) begin
+          error($sformatf("group %0d framing errors read %0d, expected %0d to %0d", g, counter[base + GROUP_FRAMING],
+                          expected_framing[g], expected_framing[g] + framing_slack[g]));
         end
         if (dropped_minimum[g] < 0) begin
           note($sformatf("group %0d dropped %0d frames", g, counter[base + GROUP_DROPPED]));
@@ -2298,6 +2306,311 @@ module ctf_tb;
       check_status();
     endtask
 
+    // One write to a pedestal of link 1, with rst_fe1_n asserted offset_ns after the command beat is driven
+    // (offset_ns < 0: no reset). Returns the command and the time of the assertion.
+    task write_under_reset(real offset_ns, output ctf_command command, output real beat_ns, output real reset_ns);
+      ctf_command commands [$];
+      ctf_frame frame;
+      int index;
+      command = write_command(ADDRESS_GROUP_BASE + 256 + random.below(DEAD_INDEX), random.between(1, 1023));
+      commands.push_back(command);
+      frame = command_frame(commands, 1);
+      command.expect_error = -1;
+      command.check_data = 0;
+      index = place_frame(frame, 2);
+      wait_beat(0, index, 1);
+      beat_ns = $realtime;
+      reset_ns = -1.0;
+      if (offset_ns >= 0.0) begin
+        #(offset_ns);
+        reset_ns = $realtime;
+        set_reset(DOMAIN_FE1, 1'b0);
+        #200.0;
+        set_reset(DOMAIN_FE1, 1'b1);
+      end
+      wait_commands(commands, index, 40);
+      if (reset_ns >= 0.0) begin
+        ctf_ingest_state cleared = new();
+        stream[1].set_belief(cleared);
+        group_state[1].clear();
+      end
+    endtask
+
+    task run_ack_reset();
+      ctf_command command;
+      real beat_ns;
+      real reset_ns;
+      real answer_ns;
+      int tries;
+      int landed;
+      int flagged;
+      int passed;
+      real first_pass;
+      real offset [int];
+      int flag [int];
+      release_all(300.0);
+      ready_mode = READY_ALWAYS;
+      wait_frames(4);
+
+      // Undisturbed access, to find how long the answer takes to reach the merger port
+      write_under_reset(-1.0, command, beat_ns, reset_ns);
+      if (!command.done || command.error || command.result != command.data) begin
+        error($sformatf("undisturbed write to %h ended with error flag %0d and data %h", command.address, command.error, command.result));
+        return;
+      end
+      answer_ns = command.done_ns - beat_ns;
+      tries = $rtoi(answer_ns / (core_period / 2.0)) + 2;
+      note($sformatf("the answer reaches the merger port %0.1f ns after the command beat; %0d tries", answer_ns, tries));
+      wait_frames(2);
+
+      // The reset steps across the access half a core cycle at a time, from the command beat to past the record.
+      // The first resets end before the command is issued, the next ones end the access with the error flag and
+      // the last ones let it pass, so the sweep has crossed the cycle in which the answer is taken when a pass
+      // follows a flagged try. The tries within a core cycle before that pass met the answer on its way in.
+      flagged = 0;
+      passed = 0;
+      first_pass = -1.0;
+      for (int step = 0; step < tries; step++) begin
+        offset[step] = step * core_period / 2.0;
+        write_under_reset(offset[step], command, beat_ns, reset_ns);
+        flag[step] = command.done ? int'(command.error) : -1;
+        if (!command.done) continue;
+        if (command.error) begin
+          flagged++;
+        end else begin
+          passed++;
+          if (first_pass < 0.0 && flagged > 0) first_pass = offset[step];
+          if (command.result != command.data) begin
+            error($sformatf("write of %0d to %h cut by rst_fe1_n %0.1f ns after its command beat ended with the error flag clear and data %0d; an access cut by its link's reset must end with the error flag and data 0, or with the value written",
+                            command.data, command.address, reset_ns - beat_ns, command.result));
+          end
+        end
+        wait_frames(3);
+      end
+      landed = 0;
+      foreach (offset[step]) if (flag[step] >= 0 && offset[step] >= first_pass - core_period && offset[step] <= first_pass) landed++;
+      note($sformatf("%0d tries: %0d ended with the error flag, %0d without; %0d fell within a core cycle before the first pass after a flagged try (%0.1f ns after the command beat)",
+                     tries, flagged, passed, landed, first_pass));
+      if (first_pass < 0.0 || landed < 2) error("the resets of link 1 did not cross the cycle in which the core takes the answer");
+      if (pending.size() != 0) error($sformatf("%0d commands still wait for a read-back", pending.size()));
+    endtask
+
+    // Configuration frames whose key is followed by idle link cycles, so that command 1 is late
+    task run_config_late_key();
+      ctf_command commands [$];
+      int bad_check;
+      int idle [3] = '{6, 11, 16};
+      release_all(300.0);
+      ready_mode = READY_ALWAYS;
+      wait_frames(4);
+      commands.push_back(read_command(ADDRESS_GROUP_BASE + GROUP_BAD_CONFIG));
+      commands[0].expect_value(0, 0);
+      run_commands(commands);
+      bad_check = int'(commands[0].result);
+      foreach (idle[i]) begin
+        ctf_frame frame;
+        int index;
+        int executed;
+        commands.delete();
+        for (int k = 0; k < COMMANDS_PER_FRAME; k++) commands.push_back(read_command(ADDRESS_ID));
+        frame = command_frame(commands, 0);
+        foreach (commands[k]) watched_tag[commands[k].tag] = 0;
+        index = place_frame(frame, 2);
+        repeat (idle[i]) gap_position[0].push_back(index * BEATS + 1);
+        wait_beat(0, index + 10, 0);
+        executed = 0;
+        foreach (commands[k]) begin
+          executed += watched_tag[commands[k].tag];
+          watched_tag.delete(commands[k].tag);
+        end
+        if (executed != 0) begin
+          error($sformatf("configuration frame with %0d idle link cycles between its key and command 1 gave %0d read-back records; a word more than 4 core cycles late must drop the frame",
+                          idle[i], executed));
+        end
+
+        // A frame without the gap still executes, and the dropped frame was not counted as a failed check
+        commands.delete();
+        commands.push_back(read_command(ADDRESS_ID));
+        commands.push_back(read_command(ADDRESS_GROUP_BASE + GROUP_BAD_CONFIG));
+        commands[1].expect_error = 0;
+        run_commands(commands);
+        if (commands[1].done && commands[1].result != bad_check) begin
+          error($sformatf("failed-check count (group register 083) moved from %0d to %0d after a frame with a late command", bad_check, commands[1].result));
+          bad_check = int'(commands[1].result);
+        end
+      end
+      if (pending.size() != 0) error($sformatf("%0d commands still wait for a read-back", pending.size()));
+    endtask
+
+    // Model bin of a core bin, taken as the one nearest to the given model bin
+    function int model_bin_near(int core_bin, int near_bin);
+      int relative;
+      relative = (core_bin - board.segment[board.segment.size() - 1].delta - near_bin) & 255;
+      if (relative >= 128) relative -= 256;
+      return near_bin + relative;
+    endfunction
+
+    // Received tracklets with a first or last cluster on the given rows in model bins low to high
+    function int tracklets_in_bins(int first_row, int last_row, int low, int high, string reason);
+      int found;
+      found = 0;
+      for (int k = 0; k < STAGES; k++) begin
+        foreach (board.tracklet[k].word[i]) begin
+          logic [63:0] word;
+          int row [2];
+          int bin [2];
+          word = board.tracklet[k].word[i];
+          row[0] = int'(word[61:59]);
+          row[1] = int'(word[58:56]);
+          bin[0] = model_bin_near(int'(word[55:48]), low);
+          bin[1] = bin[0] + signed_field(int'(word[47:43]), 5);
+          for (int end_index = 0; end_index < 2; end_index++) begin
+            if (row[end_index] >= first_row && row[end_index] <= last_row && bin[end_index] >= low && bin[end_index] <= high) begin
+              found++;
+              if (found <= 3) error($sformatf("stage %0d sent %s with a cluster of row %0d in model bin %0d; %s",
+                                              k, record_text(word), row[end_index], bin[end_index], reason));
+              break;
+            end
+          end
+        end
+      end
+      return found;
+    endfunction
+
+    // Each link loses its clock 0 to 3 link cycles after a marker and gets it back on its old grid whole bins later
+    task run_link_loss_marker();
+      int first_bin;
+      int lost_group [$];
+      int lost_bin [$];
+      int back_bin [$];
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      scene.add_tracks(first_bin, first_bin + 110, 3.4, 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      wait_beat(0, first_bin + 10, 0);
+      for (int loss = 0; loss < 4; loss++) begin
+        int group;
+        int after;
+        int outage_bins;
+        int lost_frame;
+        int back_frame;
+        group = loss % 2;
+        after = loss;
+        outage_bins = random.between(2, 6);
+        lost_frame = link_frame[group] + 1;
+        back_frame = lost_frame + outage_bins;
+
+        // Straight tracks over all rows next to the return, where a stale frame would give the lost rows clusters
+        add_slope_track(bin_of(group, back_frame) + 1, 0, 0, ROWS - 1);
+        add_slope_track(bin_of(group, back_frame) + 2, 0, 0, ROWS - 1);
+        note($sformatf("clk_fe%0d stops %0d link cycles after the marker of frame %0d and returns %0d bins later",
+                       group, after, lost_frame, outage_bins));
+
+        // The clock is low when the next beat has just been driven, so its last rising edge sampled beat `after`
+        wait_beat(group, lost_frame, after + 1);
+        link_enable[group] = 0;
+        group_blocked[group] = 1;
+        wait_beat(group, back_frame, after + 1);
+        link_enable[group] = 1;
+        group_blocked[group] = 0;
+
+        // The link sees beats on its old grid and may count the marker after the return as a framing error or not
+        framing_slack[group]++;
+        add_outage($sformatf("loss of link %0d after marker", group), group == 0, group == 1,
+                   bin_of(group, lost_frame), bin_of(group, lost_frame), bin_of(group, back_frame + 1), bin_of(group, back_frame + 2));
+        lost_group.push_back(group);
+        lost_bin.push_back(bin_of(group, lost_frame));
+        back_bin.push_back(bin_of(group, back_frame));
+        wait_frames(14);
+      end
+      finish_run();
+
+      // From the lost frame's bin to the first marker after the return the lost rows have no frame, so no cluster
+      // of theirs lies in a bin from one before the lost frame to one after the return
+      foreach (lost_group[i]) begin
+        void'(tracklets_in_bins(ROWS_PER_GROUP * lost_group[i], ROWS_PER_GROUP * lost_group[i] + ROWS_PER_GROUP - 1,
+                                lost_bin[i] - 1, back_bin[i] + 1,
+                                $sformatf("link %0d lost its clock after the marker of model bin %0d and got it back in bin %0d, so no frame of it may be bound in between",
+                                          lost_group[i], lost_bin[i], back_bin[i])));
+      end
+    endtask
+
+    // A core stop requested during rst_core_n, held 3 to 30 bins after the release
+    task run_stop_in_reset();
+      ctf_command commands [$];
+      int phase [GROUPS];
+      int cycles;
+      int hold;
+      int reset_frame;
+      int resume_frame;
+      real release_ns;
+      real open_ns;
+      release_all(300.0);
+      ready_mode = READY_ALWAYS;
+      wait_frames(4);
+      commands.push_back(read_command(ADDRESS_PHASE0));
+      commands.push_back(read_command(ADDRESS_PHASE1));
+      run_commands(commands);
+      for (int g = 0; g < GROUPS; g++) phase[g] = int'(commands[g].result);
+
+      // Releasing a whole number of core cycles after the first release keeps the synchronizers' timing, and a
+      // count congruent to group 0's phase puts its markers at phase 0, so group phase 10 at the reset offset
+      cycles = $rtoi(($realtime + 300.0 - core_release_ns) / core_period) + 1;
+      cycles += (phase[0] - cycles % PHASES + PHASES) % PHASES;
+      release_ns = core_release_ns + cycles * core_period;
+      #(release_ns - 200.0 - random.span(0.0, 60.0) - $realtime);
+
+      // Tracks only in frames that start after the assertion, so nothing from before the reset reaches the merger
+      reset_frame = driven_frame[0];
+      hold = random.between(3, 30);
+      scene.add_tracks(reset_frame + 2, reset_frame + hold + 50, 3.4, 0.8, 1.5);
+      for (int b = reset_frame + 2; b <= reset_frame + 4; b++) add_slope_track(b, 0, 0, ROWS - 1);
+      board.begin_segment(reset_frame + 1, settings);
+      note($sformatf("rst_core_n asserted in frame %0d, stop requested during it, released after %0d core cycles, held %0d bins",
+                     reset_frame, cycles, hold));
+      set_reset(DOMAIN_CORE, 1'b0);
+      #(random.span(1.0, 100.0));
+      set_stop(DOMAIN_CORE, 1'b1);
+      #(release_ns - $realtime);
+      set_reset(DOMAIN_CORE, 1'b1);
+      core_release_ns = $realtime;
+      core_defaults();
+      wait_ack(DOMAIN_CORE, 1'b1, 20 * core_period);
+      wait_frames(hold);
+      resume_frame = link_frame[0];
+      wait_beat(0, resume_frame, 6);
+      set_stop(DOMAIN_CORE, 1'b0);
+      wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
+      open_ns = $realtime;
+      if (driven_frame[0] != resume_frame) error("bench schedule: stop_ack_core fell after the next marker was driven");
+      add_core_outage("stop requested during the core reset", reset_frame, resume_frame, 0);
+      dropped_minimum[0] = 1;
+      dropped_minimum[1] = 1;
+
+      // The opening is a plain start: no restart, no status record, no gap
+      wait_frames(4);
+      commands.delete();
+      commands.push_back(read_command(ADDRESS_RESTARTS));
+      commands.push_back(read_command(ADDRESS_PHASE0));
+      commands.push_back(read_command(ADDRESS_PHASE1));
+      run_commands(commands);
+      if (commands[0].result != 0) error($sformatf("core restarts read %0d after a stop requested during rst_core_n", commands[0].result));
+      for (int g = 0; g < GROUPS; g++) begin
+        int expected;
+        int moved;
+        expected = (phase[g] - phase[0] + PHASES) % PHASES;
+        moved = (int'(commands[1 + g].result) - expected + PHASES) % PHASES;
+        if (moved > 1 && moved < PHASES - 1) begin
+          error($sformatf("bench schedule: group %0d's marker phase reads %0d after the release, expected %0d", g, commands[1 + g].result, expected));
+        end
+      end
+      foreach (board.status[i]) error($sformatf("a stop requested during rst_core_n gave a status record: %s", record_text(board.status[i])));
+      core_release_ns = open_ns;
+      finish_run();
+      void'(tracklets_in_bins(0, ROWS - 1, reset_frame + 1, resume_frame + 1,
+                              $sformatf("the core's gate opened in model bin %0d, so only frames sampled after it may be bound", resume_frame)));
+    endtask
+
   endclass
 
   ctf_sequences sequences;
@@ -2337,6 +2650,7 @@ module ctf_tb;
       group_state[g] = new();
       group_blocked[g] = 0;
       expected_framing[g] = 0;
+      framing_slack[g] = 0;
       dropped_minimum[g] = 0;
       phase_seen[g] = 0;
     end
@@ -2415,6 +2729,10 @@ module ctf_tb;
       "overflow": sequences.run_overflow();
       "stop_all": sequences.run_stop_all();
       "core_phase": sequences.run_core_phase();
+      "ack_reset": sequences.run_ack_reset();
+      "config_late_key": sequences.run_config_late_key();
+      "link_loss_marker": sequences.run_link_loss_marker();
+      "stop_in_reset": sequences.run_stop_in_reset();
       default: error($sformatf("no run named %s", test));
     endcase
     note($sformatf("%0d records taken, %0d errors, %0.0f core cycles", records_taken, errors, $realtime / core_period));

@@ -728,6 +728,7 @@ package ctf_tb_pkg;
     bit done;
     bit error;
     logic [31:0] result;
+    real done_ns;
 
     function new(int op, int address, logic [31:0] data);
       this.op = op;
@@ -740,6 +741,7 @@ package ctf_tb_pkg;
       done = 0;
       error = 0;
       result = '0;
+      done_ns = 0.0;
     endfunction
 
     function void expect_value(bit error_flag, logic [31:0] value);
