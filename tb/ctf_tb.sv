@@ -2514,10 +2514,11 @@ module ctf_tb;
         link_enable[group] = 1;
         group_blocked[group] = 0;
 
-        // The link sees beats on its old grid and may count the marker after the return as a framing error or not
+        // The link sees beats on its old grid and may count the marker after the return as a framing error or not.
+        // The frame before the lost one ended less than five link cycles before the stop, so it may be aborted too.
         framing_slack[group]++;
         add_outage($sformatf("loss of link %0d after marker", group), group == 0, group == 1,
-                   bin_of(group, lost_frame), bin_of(group, lost_frame), bin_of(group, back_frame + 1), bin_of(group, back_frame + 2));
+                   bin_of(group, lost_frame - 1), bin_of(group, lost_frame), bin_of(group, back_frame + 1), bin_of(group, back_frame + 2));
         lost_group.push_back(group);
         lost_bin.push_back(bin_of(group, lost_frame));
         back_bin.push_back(bin_of(group, back_frame));
@@ -2525,11 +2526,11 @@ module ctf_tb;
       end
       finish_run();
 
-      // From the lost frame's bin to the first marker after the return the lost rows have no frame, so no cluster
-      // of theirs lies in a bin from one before the lost frame to one after the return
+      // From the lost frame's bin to the frame in which the clock returns the lost rows have no frame, so no
+      // cluster of theirs lies in those bins
       foreach (lost_group[i]) begin
         void'(tracklets_in_bins(ROWS_PER_GROUP * lost_group[i], ROWS_PER_GROUP * lost_group[i] + ROWS_PER_GROUP - 1,
-                                lost_bin[i] - 1, back_bin[i] + 1,
+                                lost_bin[i], back_bin[i],
                                 $sformatf("link %0d lost its clock after the marker of model bin %0d and got it back in bin %0d, so no frame of it may be bound in between",
                                           lost_group[i], lost_bin[i], back_bin[i])));
       end
