@@ -147,7 +147,7 @@ frame, which is one time bin of 128 pads. A link sends a frame in every time
 bin (5.01 MHz, 16 link cycles), so frames follow each other with no gap.
 
 The first beat of a data frame has fe\ *g*\ _first = 1 (the marker), and no
-other beat has it. A beat where a marker is due is the 17th valid beat after
+other beat has it. A beat where a marker is due is the 16th valid beat after
 the last marker. The ingest is either in frame or out of frame:
 
 * Out of frame, it discards beats until a beat with first = 1, which starts a
@@ -187,11 +187,15 @@ core cycles. The phase runs on the ungated core clock, so it keeps counting
 while the core is stopped. Group *g* has an offset *o* (0 to 19, register
 0x0014 + *g*). The group's own phase is (phase + *o*) mod 20 and its own bin is
 the bin counter plus 1 when phase + *o* >= 20. A frame whose marker is read by
-the core while the group's bin is *B* is bound to bin *B*. The phase at which
-the marker was read is kept in register 0x0021 + *g* so that *o* can be chosen
-to put markers near the middle of the window (group phase 10). With the marker
-more than two cycles from the window's edge, synchronizer jitter never moves a
-frame to another bin.
+the core while the group's bin is *B* is bound to bin *B*. The core's phase
+(0 to 19) at which the marker was read is kept in register 0x0021 + *g*, and
+*o* = (10 - value) mod 20 puts the markers in the middle of the window (group
+phase 10). With the marker more than two cycles from the window's edge,
+synchronizer jitter never moves a frame to another bin.
+
+The core reads a marker 8 to 10 core cycles after the link clock edge that
+samples it while the FIFO holds no backlog, and the phase is 0 in the cycle
+that follows the second core clock edge after rst_core_n's release.
 
 Every bin of every row is closed exactly once and in order. A bin is empty
 when its window ends with no frame bound to it, or when its frame is aborted
@@ -329,13 +333,13 @@ Output records
      - 61 error, 60:56 zero, 55:48 tag, 47:32 address, 31:0 data
    * - 10
      - status
-     - 61:56 code (1 = core restart), 55:48 bin counter after the restart, 47:40 bins skipped, 39:0 zero
+     - 61:56 code (1 = core restart), 55:48 bin counter after the gap (the first bin after the restart), 47:40 bins skipped, 39:0 zero
 
 mrg_data is valid while mrg_valid is 1, and a record moves on each rising edge
 of clk_mrg where mrg_valid and mrg_ready are both 1. Once mrg_valid is 1 it
 stays 1, with mrg_data unchanged, until the record moves; only rst_mrg_n can
-clear it. The output register runs on the ungated merger clock, so a record
-waiting in it is still delivered while the merger domain is stopped.
+clear it. The output register runs on the ungated merger clock. It holds up to
+two records, and both are still delivered while the merger domain is stopped.
 
 All records share one 512-entry buffer. When the buffer is full, the link
 stages stall at their next tracklet, so records are delayed and not lost, up to
@@ -362,14 +366,16 @@ and with fe0_first = 0. Its group-0 bin is therefore empty.
      - check: the exclusive or of beats 0 to 14
 
 A frame with a wrong key is a framing error. A frame whose check fails is
-dropped and counted (group register 083 of group 0). In both cases the ingest goes
-out of frame and waits for a marker. A frame that passes is executed command by
-command, in beat order. Every command other than none gives exactly one
-read-back record with its tag and address: for a read, the register's value;
-for a write, the value written. A configuration frame that arrives while the
-previous one's commands are still executing is dropped and counted in register
-0x0028. A configuration frame that is cut short (by a marker, a late word or a
-lost link clock) is dropped as if its check had failed, without a count.
+dropped and counted (group register 083 of group 0). In both cases the ingest
+goes out of frame and waits for a marker. A frame that passes is executed
+command by command, in beat order. Every command other than none gives exactly
+one read-back record with its tag and address: for a read, the register's
+value; for a write, the register's new value. A configuration frame that
+arrives while the previous one's commands are still executing is dropped and
+counted in register 0x0028. A frame whose key arrives after the merger has
+taken the last read-back record of the previous frame is never dropped as busy.
+A configuration frame that is cut short (by a marker, a late word or a lost
+link clock) is dropped as if its check had failed, without a count.
 
 A command's error flag is 1, with data 0 and no effect, when:
 
@@ -434,7 +440,7 @@ column):
      - 7:0
      - 0
    * - 0021, 0022
-     - phase of the last marker read, group 0, 1
+     - core's phase (0 to 19) at which the last marker was read, group 0, 1
      - RO
      - 4:0
      - 0
@@ -516,7 +522,7 @@ offset below. They live in the link domain.
      - 15:0
      - 0
    * - 083
-     - configuration frames dropped on a failed check (group 0)
+     - configuration frames dropped on a failed check (group 0; reads 0 on group 1)
      - RO
      - 15:0
      - 0
@@ -524,12 +530,16 @@ offset below. They live in the link domain.
 Counters saturate at their largest value. A counter read in the cycle that it
 counts returns either value (the order is free). A written register takes its
 new value before the next command of the frame executes, so a read after a
-write in one frame returns the new value. A write to the windows, the length
-or a threshold takes effect in each unit at its next bin, so it should be made
-while no tracks are in flight. Busy cycles count every core cycle from the one
-in which a stage takes a seed bin to the one in which its last claim is
-written, once per cycle however many bins overlap. Skipped bins are neither
-busy nor done. The offsets take 0 to 19, and a larger value is an error.
+write in one frame returns the new value. A write to the windows, the length or
+a threshold takes effect in each unit at its next bin, so it should be made
+while no tracks are in flight. An offset written while frames flow moves the
+group's window at once, which can leave one bin of that group empty and abort
+one frame. Busy cycles count every core cycle from the one in which a stage
+takes a seed bin to the one in which its last claim is written, once per cycle
+however many bins overlap. Skipped bins are neither busy nor done. The offsets
+take 0 to 19, and a larger value is an error. Bits outside a register's fields
+are ignored, and ranges are judged on the fields (0x20 written to an offset
+sets 0 without an error).
 
 Resets
 ------
@@ -545,28 +555,35 @@ channel on both sides.
    * - reset
      - what it clears
    * - rst_fe\ *g*\ _n
-     - ingest *g* (out of frame, pedestals and threshold 0, counters 0), FIFO *g* on both sides, request channel *g* on both sides. In the core, a frame of group *g* in progress is aborted, and an access to group *g* in progress ends with the error flag.
+     - ingest *g* (out of frame, pedestals and threshold 0, counters 0), FIFO *g* on both sides, request channel *g* on both sides. In the core, a frame of group *g* in progress is aborted, and an access to group *g* in progress ends with the error flag, except that an access whose answer the core took no later than the core clock cycle in which the reset is asserted completes normally, with the error flag clear and, for a write, the register's new value, although the reset then clears the register.
    * - rst_core_n
-     - every core register (configuration to its reset value, counters 0, bin counter and phase 0, bank counts 0, link stages and their tables empty), both FIFOs and both request channels on both sides, and the tracklet buffer on both sides. A record already in the output register is still delivered.
+     - every core register (configuration to its reset value, counters 0, bin counter and phase 0, bank counts 0, link stages and their tables empty), both FIFOs and both request channels on both sides, and the tracklet buffer on both sides. Records already in the output register are still delivered.
    * - rst_mrg_n
      - the tracklet buffer on both sides and the output register, so mrg_valid is 0.
 
 No reset touches the pass-through. A port takes no beat while the logic behind
-it is in reset: beats at fe\ *g*\ _* are ignored while rst_fe\ *g*\ _n or
-rst_core_n is asserted and for the two link clock cycles after its release, and
-mrg_valid is 0 from rst_mrg_n's assertion until a record is ready after its
-release. A stop request during reset is acknowledged only after the release:
-the domain comes out of reset with its gate closed, and acknowledges without
-opening it.
+it is in reset. Beats at fe\ *g*\ _* are ignored while rst_fe\ *g*\ _n or
+rst_core_n is asserted. After rst_fe\ *g*\ _n's release the first beat taken is
+the one on the fourth link clock edge, and after rst_core_n's release one on
+the third to fifth. mrg_valid is 0 from rst_mrg_n's assertion until a record is
+ready after its release.
+
+A stop request during reset is acknowledged only after the release: the domain
+comes out of reset with its gate closed, and acknowledges without opening it.
+When the request then falls, the domain starts as after a reset alone: the core
+counts no restart, sends no status record and skips no bins. The words left in
+the FIFOs meanwhile are discarded, as at a restart, so the first frame bound is
+one sampled after the gate opened.
 
 Clock stop and restart
 ----------------------
 
 Each domain has a stop request and acknowledge. The request is taken on the
-domain's ungated clock. The domain finishes its work in flight, closes its
-root clock gate and raises its acknowledge. When the request falls, the gate
-opens and the acknowledge falls. State is kept while gated. A domain's drain
-never waits for another domain, so stops in any order and overlap end.
+domain's ungated clock. The domain finishes its work in flight, closes its root
+clock gate and raises its acknowledge. A request stays high until its
+acknowledge has risen. When the request falls, the gate opens and the
+acknowledge falls. State is kept while gated. A domain's drain never waits for
+another domain, so stops in any order and overlap end.
 
 .. list-table::
    :header-rows: 1
@@ -591,19 +608,23 @@ finish the old bins. A status record with code 1 marks the restart.
 A link's clock can vanish. The core watches each link clock and takes it as
 absent after 8 core cycles without a change of its heartbeat. The heartbeat
 also stands still while the link domain is in reset, so a link in reset is
-absent to the core. A frame in
-progress is then aborted. A stop request to a link whose clock is absent is
-acknowledged from the core side, also while the core itself is stopped, and the
-link is held gated and out of frame until its clock is present and its request
-has fallen. A link whose clock returns starts out of frame.
+absent to the core. A frame in progress is then aborted. A frame whose last
+beat came less than five link cycles before the clock stopped may be aborted
+too, and a frame aborted before its marker reached the core leaves its bin
+empty without an abort count (either count is allowed there). A stop request to
+a link whose clock is absent is acknowledged from the core side, also while the
+core itself is stopped, and the link is held gated and out of frame until its
+clock is present and its request has fallen.
 
 Longest merger stop
 -------------------
 
-At the design point (2 clusters per row and bin, about 2 tracklets per bin),
-the tracklet buffer absorbs a merger stop of 5,700 core cycles from an empty
-buffer before the deepest link stage starts to skip bins. A longer stop loses
-tracklets, and the skip counters count them.
+At 2 tracklets per bin into the buffer the tracklet buffer absorbs a merger
+stop of 5,700 core cycles from an empty buffer before the deepest link stage
+starts to skip bins, and at *r* tracklets per bin about 10,240 / *r* + 600. A
+longer stop loses tracklets, and the skip counters count them. Tracks crossing
+the rows at the design point of 2 clusters per row and bin give about 2.45
+tracklets per bin.
 
 Pass-through
 ------------
