@@ -23,11 +23,14 @@ reset ``rst_n``.
   that edge, and ``stop_ack`` rises at the next edge.
 * When the synchronized request falls, the enable rises and ``stop_ack`` and
   ``drain`` fall at the same edge. ``resume`` is 1 for exactly the first cycle
-  of ``clk_gated`` after a stop, so gated logic sees it at its first edge.
-* In reset the enable, ``stop_ack``, ``drain`` and ``resume`` are 0. After the
-  release the enable rises at the first edge without a request; with a request
-  pending it stays 0 and ``stop_ack`` rises (no clean point is needed, since the
-  domain has just been reset). ``resume`` is not raised after a reset.
+  of ``clk_gated`` after a stop whose gate was closed at the clean point or by
+  a hold, so gated logic sees it at its first edge.
+* In reset the enable, ``stop_ack``, ``drain``, ``resume`` and ``flush`` are 0.
+  After the release the enable rises at the first edge without a request; with
+  a request pending it stays 0 and ``stop_ack`` rises (no clean point is
+  needed, since the domain has just been reset). ``resume`` is not raised after
+  a reset, nor when a stop requested during reset ends. ``flush`` is 1 for one
+  ``clk_free`` cycle when the gate opens at the end of such a stop.
 * ``hold`` (links only, asynchronous, active high) is synchronized by a
   ctf_reset_sync (asserted at once, released on ``clk_free``). While held, the
   enable is 0 and ``drain`` is 1, and on release the controller behaves as
@@ -39,7 +42,8 @@ Reset synchronizer (ctf_reset_sync), synchronizers (ctf_sync, ctf_sync_bus)
 
 Written. ctf_reset_sync is used for each domain's reset and for each peer
 reset indication (``*_clear_*_n``: the other side's synchronized reset,
-re-synchronized on the receiving side's free clock).
+re-synchronized on the receiving side's free clock), and for each ingest's
+``present``.
 
 Ingest (ctf_ingest)
 -------------------
@@ -49,15 +53,27 @@ The port inputs are registered at once. Framing, pedestal subtraction and
 zero suppression are as the interface gives them; each beat that belongs to a
 frame becomes one FIFO word: ``{kind, beat}`` with kind WORD_MARKER for beat
 0, WORD_DATA for beats 1 to 15. For group 0 a configuration frame that passes
-its key becomes WORD_COMMAND words for beats 1 to 14 (raw data, no pedestal)
-and one WORD_CONFIG_END word for beat 15 whose bit 0 is 1 when the check
-passed; a failed check is also counted. Nothing is written while ``rst_n`` or
-``peer_clear_n`` is 0.
+its key becomes a WORD_CONFIG_END word for the key beat with bit 1 set and
+bit 0 clear, WORD_COMMAND words for beats 1 to 14 (raw data, no pedestal) and
+a WORD_CONFIG_END word for beat 15 with bit 1 clear and bit 0 the check result.
+A failed check is also counted. The key word starts the frame, so a
+configuration frame that meets a full FIFO is dropped from its key. Nothing is
+written while ``rst_n`` or ``peer_clear_n`` is 0.
 
 ``drain``: finish the frame in progress, then assert ``clean`` while between
 frames with no channel access in flight. While ``drain`` is 1, beats of a new
 frame are not written (the link domain is about to stop). ``resume``: go out of
 frame.
+
+``present`` is 0 while the core finds the link's clock absent. It comes from
+the core's link watcher through a ctf_reset_sync on ``clk_free``, so it falls
+at once and rises on ``clk_free``. While it is 0 the pipeline's valid flags
+and the frame-write flag are held clear. Beats sampled before a loss of the
+clock, and beats after its return until the core has seen the clock again,
+therefore never reach the FIFO. The framing state (in frame, next beat index)
+is kept, so on the return the ingest finds the marker where none was due, as
+the interface gives it, and the first frame written after the return starts
+at a marker.
 
 Request channel, link side, on ``clk_free``: ``req_tag`` is a 2-bit Gray count
 from the core, synchronized by ctf_sync_bus. When the synchronized tag differs
@@ -65,8 +81,9 @@ from ``ack_tag``, the access (``req_write``, ``req_addr`` (group offset),
 ``req_wdata``, held stable by the core) is done, ``ack_rdata`` is set (the
 register value after a write, 0 for an unknown offset) and then ``ack_tag`` is
 set equal to the synchronized tag. ``ack_tag`` and ``ack_rdata`` are flops.
-Channel and counters are reset by ``rst_n`` and by ``peer_clear_n``; the
-pedestals and threshold only by ``rst_n``.
+``ack_rdata`` has no reset, so it stays as sent through either side's reset.
+The rest of the channel and the counters are reset by ``rst_n`` and by
+``peer_clear_n``, the pedestals and threshold only by ``rst_n``.
 
 Asynchronous FIFO (ctf_afifo)
 -----------------------------
@@ -117,9 +134,20 @@ counted as after the jump, so the window before the wrap is the gap's last
 bin. A marker is taken when its group bin is after the gap and the queue had
 caught up with the FIFO (at most one word behind it) when it reached the
 head.
+
+On ``flush`` (from the core's controller) the feed does only the FIFO part of
+a restart. It flushes each FIFO once its pointer synchronizers have seen two
+edges and discards words up to the first marker that had caught up, as
+above. It counts no restart, sends no status record and skips no bins.
+
 ``clean`` is 1 while ``drain``, when both groups are between frames, owe no
 close and no restart step is pending. Events still in group 1's extra register
-reach the rows at the first edge after the restart, in order. A configuration
+reach the rows at the first edge after the restart, in order.
+
+A configuration frame opens at its key word, and every later word of it is
+timed from there as in a data frame, so a first command word more than 4
+cycles late drops the frame like any other late word. Command words with no
+key before them are skipped with the rest of their frame. A configuration
 frame that is cut short gets a WORD_CONFIG_END with bit 0 clear from the feed.
 
 Row engine (ctf_row_engine)
@@ -206,8 +234,10 @@ gives one record on ``readback_*`` (valid/ready). Group registers (address
 0x10xx and 0x11xx) go over the request channel: error at once if
 ``fe_stopped``, not ``fe_clear_n`` or not ``link_present``; otherwise the tag
 advances (Gray), and the answer is taken when the synchronized ``ack_tag``
-equals it, or the access ends with the error flag after 64 cycles. ``drain``:
-finish the command in progress, then ``clean``.
+equals it, or the access ends with the error flag after 64 cycles. The
+channel's ``req_write``, ``req_addr`` and ``req_wdata`` registers have no
+reset (only the tags are cleared), so they stay as sent through either side's
+reset. ``drain``: finish the command in progress, then ``clean``.
 
 Tracklet writer (ctf_tracklet_writer)
 -------------------------------------
