@@ -96,6 +96,7 @@ module ctf_feed_tb;
   logic [DOMAINS-1:0] domain_clean;
   logic [DOMAINS-1:0] domain_drain;
   logic [DOMAINS-1:0] domain_resume;
+  logic [DOMAINS-1:0] domain_flush;
   logic [DOMAINS-1:0] domain_ack;
   logic [GROUPS-1:0]  heartbeat;
 
@@ -132,9 +133,11 @@ module ctf_feed_tb;
         domain_drain[d] <= 1'b0;
         domain_ack[d] <= 1'b0;
         domain_resume[d] <= 1'b0;
+        domain_flush[d] <= 1'b0;
         resume_pending <= 1'b0;
       end else begin
         domain_resume[d] <= 1'b0;
+        domain_flush[d] <= 1'b0;
         if (!hold_n) begin
           enable <= 1'b0;
           domain_drain[d] <= 1'b1;
@@ -145,6 +148,7 @@ module ctf_feed_tb;
           domain_drain[d] <= 1'b0;
           domain_ack[d] <= 1'b0;
           domain_resume[d] <= ~enable & resume_pending;
+          domain_flush[d] <= ~enable & ~resume_pending & domain_ack[d];
           resume_pending <= 1'b0;
         end else begin
           domain_drain[d] <= 1'b1;
@@ -295,13 +299,23 @@ module ctf_feed_tb;
   logic [GROUPS-1:0][31:0]       req_wdata = '0;
   logic [GROUPS-1:0][1:0]        ack_tag;
   logic [GROUPS-1:0][31:0]       ack_rdata;
+  logic [GROUPS-1:0]             link_lost;
+  logic [GROUPS-1:0]             fe_present;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_path
+    ctf_reset_sync u_present (
+      .clk       (link_clk[g]),
+      .rst_in_n  (~link_lost[g]),
+      .test_mode (1'b0),
+      .rst_out_n (fe_present[g])
+    );
+
     ctf_ingest #(.GROUP(g)) u_ingest (
       .clk          (domain_clk[g]),
       .clk_free     (link_clk[g]),
       .rst_n        (fe_rst_n[g]),
       .peer_clear_n (core_clear_fe_n[g]),
+      .present      (fe_present[g]),
       .drain        (domain_drain[g]),
       .resume       (domain_resume[g]),
       .clean        (domain_clean[g]),
@@ -367,6 +381,7 @@ module ctf_feed_tb;
     .rst_n          (core_rst_n),
     .drain          (domain_drain[CORE]),
     .resume         (domain_resume[CORE]),
+    .flush          (domain_flush[CORE]),
     .clean          (feed_clean),
     .offset         (offset),
     .dt_lo          (dt_lo),
@@ -379,6 +394,7 @@ module ctf_feed_tb;
     .heartbeat      (heartbeat),
     .stop_req_fe    (stop_req[GROUPS-1:0]),
     .link_present   (link_present),
+    .link_lost      (link_lost),
     .sub_ack        (sub_ack),
     .hold           (domain_hold[GROUPS-1:0]),
     .ev_beat        (ev_beat),
@@ -439,6 +455,9 @@ module ctf_feed_tb;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_write_monitor
     always @(posedge domain_clk[g]) begin
+      if (fifo_wr_en[g] && !fe_present[g]) begin
+        fail($sformatf("group %0d wrote to its FIFO while the link was lost", g));
+      end
       if (fifo_wr_en[g] && !fifo_wr_full[g]) begin
         words_written[g]++;
         if (fifo_wr_data[g][FIFO_W-1 -: 2] == WORD_MARKER) begin
@@ -518,6 +537,83 @@ module ctf_feed_tb;
         end
         next_close[g]++;
         frame_beats[g] = 0;
+      end
+    end
+  end
+
+  // A core reset starts the bins and counters again
+  always @(negedge core_rst_n) begin
+    if (reset_done) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        next_close[g] = 0;
+        frame_beats[g] = 0;
+        empty_closes[g] = 0;
+      end
+    end
+  end
+
+  // The bin counter steps by one, and by the gap only once after a resume
+  logic [BIN_W-1:0] bin_seen = '0;
+  bit               jump_allowed = 1'b0;
+  int               bin_jumps = 0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bin_seen = '0;
+      jump_allowed = 1'b0;
+    end else if (reset_done) begin
+      if (bin_now != bin_seen && bin_now != bin_seen + BIN_W'(1)) begin
+        if (jump_allowed) begin
+          bin_jumps++;
+        end else begin
+          fail($sformatf("bin counter jumped from %0d to %0d", bin_seen, bin_now));
+        end
+        jump_allowed = 1'b0;
+      end
+      if (domain_resume[CORE]) begin
+        jump_allowed = 1'b1;
+      end
+      bin_seen = bin_now;
+    end
+  end
+
+  // The lost flag rises with the fall of present and falls with its rise
+  logic [GROUPS-1:0] present_last = '0;
+  logic [GROUPS-1:0] lost_last = '0;
+  int                losses [GROUPS];
+
+  always @(posedge core_clk_free) begin
+    #1;
+    if (!core_rst_n) begin
+      if (link_lost != '0) begin
+        fail("link lost flag set in reset");
+      end
+    end else if (reset_done) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (link_lost[g] !== (!link_present[g] && (lost_last[g] || present_last[g]))) begin
+          fail($sformatf("group %0d lost flag %b, present %b after %b", g, link_lost[g], link_present[g],
+                         present_last[g]));
+        end
+        if (link_lost[g] && !lost_last[g]) begin
+          losses[g]++;
+        end
+      end
+    end
+    present_last = link_present;
+    lost_last = link_lost;
+  end
+
+  // Flush pulses of the core's controller and of the FIFOs
+  int flushes = 0;
+  int fifo_flushes [GROUPS];
+
+  always @(posedge core_clk iff (core_rst_n && reset_done)) begin
+    if (domain_flush[CORE]) begin
+      flushes++;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (fifo_rd_flush[g]) begin
+        fifo_flushes[g]++;
       end
     end
   end
@@ -710,7 +806,7 @@ module ctf_feed_tb;
   int watch_delay = 0;
 
   always @(posedge core_clk) begin
-    if (domain_resume[CORE]) begin
+    if (domain_resume[CORE] || domain_flush[CORE]) begin
       for (int g = 0; g < GROUPS; g++) begin
         written_at_restart[g] = written_marker[g];
         source_at_restart[g] = source_id[g];
@@ -935,8 +1031,8 @@ module ctf_feed_tb;
     base[0] = (base[0] + 3) & 255;
     expect_frames(0, lost + 1, last_delivered[0], "after a slow frame");
 
-    // A configuration frame that stops in mid-frame is ended with a failed check.
-    // Its last commands then come as a frame of their own that also fails.
+    // A configuration frame that stops in mid-frame is ended with a failed
+    // check, and its last commands, which have no key, are skipped
     lost = source_id[0] + 3;
     make_config(lost, CONFIG_GOOD);
     gap_length[0][lost * BEATS + 7] = 32;
@@ -947,12 +1043,12 @@ module ctf_feed_tb;
     expect_lost(0, lost, "configuration frame cut short");
     base[0] = (base[0] + 2) & 255;
     expect_frames(0, lost + 1, last_delivered[0], "after a configuration frame cut short");
-    // Commands of beats 1 to 7, the closing word, beats 8 to 14 and their end
-    for (int i = 0; i < BEATS; i++) begin
+    // Commands of beats 1 to 7 and the closing word
+    for (int i = 0; i < 8; i++) begin
       logic [1:0]        kind;
       logic [BEAT_W-1:0] data;
-      kind = (i == 7 || i == BEATS - 1) ? WORD_CONFIG_END : WORD_COMMAND;
-      data = (i == 7) ? '0 : (i == BEATS - 1) ? BEAT_W'(1) : config_beats[lost * BEATS + i + (i < 7 ? 1 : 0)];
+      kind = (i == 7) ? WORD_CONFIG_END : WORD_COMMAND;
+      data = (i == 7) ? '0 : config_beats[lost * BEATS + i + 1];
       if (position >= cfg_log_kind.size() || cfg_log_kind[position] != kind || cfg_log_data[position] != data) begin
         fail($sformatf("configuration frame cut short: word %0d wrong or missing", i));
       end
@@ -960,6 +1056,33 @@ module ctf_feed_tb;
     end
     if (position != cfg_log_kind.size()) begin
       fail("configuration words after a frame cut short");
+    end
+
+    // A configuration frame is timed from its key: a first command 3 beats
+    // late is taken, one 13 beats late drops the frame with a failed end and
+    // its commands are skipped. Together the gaps shift the link by one bin.
+    lost = source_id[0] + 3;
+    make_config(lost, CONFIG_GOOD);
+    make_config(lost + 2, CONFIG_GOOD);
+    gap_length[0][lost * BEATS] = 3;
+    gap_length[0][(lost + 2) * BEATS] = 13;
+    position = cfg_log_kind.size();
+    from[0] = source_id[0] + 1;
+    wait_frames(0, 8);
+    expect_frames(0, from[0], lost - 1, "before late first commands");
+    expect_lost(0, lost, "configuration frame");
+    expect_frames(0, lost + 1, lost + 1, "between late first commands");
+    expect_lost(0, lost + 2, "configuration frame with a late first command");
+    base[0] = (base[0] + 1) & 255;
+    expect_frames(0, lost + 3, last_delivered[0], "after a late first command");
+    expect_config(lost, 1'b1, position);
+    if (position >= cfg_log_kind.size() || cfg_log_kind[position] != WORD_CONFIG_END
+        || cfg_log_data[position] != '0) begin
+      fail("configuration frame with a late first command not ended with a failed check");
+    end
+    position++;
+    if (position != cfg_log_kind.size()) begin
+      fail($sformatf("%0d configuration words after a late first command", cfg_log_kind.size() - position));
     end
 
     // Group 1 loses its clock in mid-frame and comes back five beats ahead
@@ -977,12 +1100,15 @@ module ctf_feed_tb;
     if (link_present[1]) begin
       fail("group 1 present 13 cycles after its clock stopped");
     end
+    if (!link_lost[1] || fe_present[1]) begin
+      fail("group 1 not flagged lost 13 cycles after its clock stopped");
+    end
     core_cycles(27);
     skip_beats[1] = 37;
     link_running[1] = 1'b1;
     wait_frames(1, 6);
-    if (!link_present[1]) begin
-      fail("group 1 absent after its clock returned");
+    if (!link_present[1] || link_lost[1] || !fe_present[1]) begin
+      fail("group 1 absent or lost after its clock returned");
     end
     expect_lost(1, lost, "lost clock");
     expect_aborted(1, aborted[1] + 1, "lost clock");
@@ -1116,6 +1242,58 @@ module ctf_feed_tb;
     expect_frames(1, first_after[1], last_delivered[1], "after a link reset");
     expect_counter(1, GREG_FRAMING, 0, "framing errors after a link reset");
 
+    // Core stop requested during a core reset. The frames that waited in the
+    // FIFOs are flushed, and no restart is counted, no status record sent and
+    // no bin skipped.
+    wait_frames(0, 2);
+    begin
+      int statuses;
+      int flushes_before;
+      int fifo_flushes_before [GROUPS];
+      statuses = status_log.size();
+      flushes_before = flushes;
+      fifo_flushes_before = fifo_flushes;
+      rst_core_pin_n = 1'b0;
+      req_tag = '0;
+      stop_req[CORE] = 1'b1;
+      core_cycles(30);
+      rst_core_pin_n = 1'b1;
+      core_cycles(300);
+      if (!domain_ack[CORE] || bin_now != '0 || restart_count != '0 || fifo_wr_full != '1) begin
+        fail($sformatf("stopped from reset: ack %b, bin %0d, restarts %0d, FIFOs full %b",
+                       domain_ack[CORE], bin_now, restart_count, fifo_wr_full));
+      end
+      stop_req[CORE] = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        wait_frames(g, 6);
+      end
+      if (flushes != flushes_before + 1) begin
+        fail($sformatf("%0d flush pulses at the end of a stop from reset", flushes - flushes_before));
+      end
+      if (restart_count != '0) begin
+        fail($sformatf("%0d restarts counted after a flush", restart_count));
+      end
+      if (status_log.size() != statuses) begin
+        fail($sformatf("%0d status records after a flush", status_log.size() - statuses));
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (fifo_flushes[g] != fifo_flushes_before[g] + 1) begin
+          fail($sformatf("group %0d FIFO flushed %0d times", g, fifo_flushes[g] - fifo_flushes_before[g]));
+        end
+        if (first_after[g] <= written_at_restart[g]) begin
+          fail($sformatf("group %0d frame %0d was in the FIFO at the flush", g, first_after[g]));
+        end
+        if (first_after[g] > source_at_restart[g] + 3) begin
+          fail($sformatf("group %0d resumed only at frame %0d, flushed in frame %0d",
+                         g, first_after[g], source_at_restart[g]));
+        end
+        $display("group %0d flushed in frame %0d, first frame after it %0d in bin %0d",
+                 g, source_at_restart[g], first_after[g], delivered[g][first_after[g]]);
+        base[g] = bin_offset(g, first_after[g]);
+        expect_frames(g, first_after[g], last_delivered[g], "after a flush");
+      end
+    end
+
     // Counters
     wait_frames(0, 2);
     for (int g = 0; g < GROUPS; g++) begin
@@ -1128,6 +1306,11 @@ module ctf_feed_tb;
              good_closes[0], empty_closes[0], good_closes[1], empty_closes[1]);
     $display("beats checked %0d, configuration words %0d, status records %0d, aborted %0d and %0d",
              beats_checked, cfg_log_kind.size(), status_log.size(), aborted_count[0], aborted_count[1]);
+    $display("bin jumps %0d, flushes %0d, group 1 losses %0d", bin_jumps, flushes, losses[1]);
+    // Group 1 is lost twice with its clock and once with its reset
+    if (bin_jumps != 7 || flushes != 1 || losses[1] != 3 || losses[0] != 0) begin
+      fail("restarts, flushes or link losses not as run");
+    end
     if (good_closes[0] < 100 || good_closes[1] < 100) begin
       fail("too few frames delivered");
     end

@@ -29,6 +29,7 @@ module ctf_ingest_tb;
   logic resume = 1'b0;
   logic rst_n = 1'b1;
   logic peer_clear_n = 1'b1;
+  logic present = 1'b1;
   bit   reset_done = 1'b0;
   logic [DUTS-1:0] clean;
 
@@ -70,6 +71,7 @@ module ctf_ingest_tb;
       .clk_free     (clk_free),
       .rst_n        (rst_n),
       .peer_clear_n (peer_clear_n),
+      .present      (present),
       .drain        (drain),
       .resume       (resume),
       .clean        (clean[d]),
@@ -138,6 +140,9 @@ module ctf_ingest_tb;
   int                words_checked [DUTS];
   int                frames_written [DUTS];
   int                config_words [DUTS];
+  int                key_words [DUTS];
+  int                lost_words [DUTS];
+  int                lost_markers [DUTS];
   bit                pin_valid_seen;
   bit                pin_first_seen;
   logic [BEAT_W-1:0] pin_data_seen;
@@ -172,7 +177,7 @@ module ctf_ingest_tb;
       model_in_frame[d] = 1'b1;
       model_next[d] = 1;
       model_config[d] = 1'b0;
-      model_write[d] = !drain;
+      model_write[d] = !drain && present;
       model_frame[d]++;
       if (model_write[d]) begin
         push(d, WORD_MARKER, corrected(data, 0));
@@ -181,9 +186,12 @@ module ctf_ingest_tb;
       if (d == 0 && data == CONFIG_KEY) begin
         model_next[d] = 1;
         model_config[d] = 1'b1;
-        model_write[d] = !drain;
+        model_write[d] = !drain && present;
         model_check[d] = data;
         model_frame[d]++;
+        if (model_write[d]) begin
+          push(d, WORD_CONFIG_END, BEAT_W'(1) << CONFIG_KEY_BIT);
+        end
       end else begin
         model_framing[d]++;
         model_in_frame[d] = 1'b0;
@@ -212,6 +220,23 @@ module ctf_ingest_tb;
       end else if (model_write[d]) begin
         push(d, WORD_DATA, corrected(data, index));
       end
+    end
+  endfunction
+
+  // The link clock is lost: the words still in the pipeline and the rest of
+  // the frame are never written, while framing goes on. Called with the FIFO
+  // never full, so every word still expected is in the pipeline.
+  function automatic void lose_link();
+    present = 1'b0;
+    for (int d = 0; d < DUTS; d++) begin
+      foreach (expected[d][i]) begin
+        if (expected[d][i].word[FIFO_W-1 -: 2] == WORD_MARKER) begin
+          lost_markers[d]++;
+        end
+      end
+      lost_words[d] += expected[d].size();
+      expected[d].delete();
+      model_write[d] = 1'b0;
     end
   endfunction
 
@@ -249,13 +274,20 @@ module ctf_ingest_tb;
         if (wr_full) begin
           fail($sformatf("unit %0d wrote to a full FIFO", d));
         end
+        if (!present) begin
+          fail($sformatf("unit %0d wrote while the link was not present", d));
+        end
         forever begin
           if (expected[d].size() > 0 && expected[d][0].word == wr_data[d]) begin
             if (wr_data[d][FIFO_W-1 -: 2] == WORD_MARKER) begin
               frames_written[d]++;
             end
             if (wr_data[d][FIFO_W-1 -: 2] == WORD_CONFIG_END) begin
-              config_words[d]++;
+              if (wr_data[d][CONFIG_KEY_BIT]) begin
+                key_words[d]++;
+              end else begin
+                config_words[d]++;
+              end
             end
             void'(expected[d].pop_front());
             words_checked[d]++;
@@ -400,6 +432,15 @@ module ctf_ingest_tb;
     end
   endtask
 
+  // The answer data take no reset
+  task automatic expect_answer_kept(input logic [31:0] held [DUTS], input string when);
+    for (int d = 0; d < DUTS; d++) begin
+      if (ack_rdata[d] !== held[d]) begin
+        fail($sformatf("unit %0d answer %h, %h before the %s", d, ack_rdata[d], held[d], when));
+      end
+    end
+  endtask
+
   // Counters against the model, once the pipeline has emptied
   task automatic check_counters(input string when);
     logic [31:0] value [DUTS];
@@ -513,7 +554,13 @@ module ctf_ingest_tb;
 
     // Full FIFO, short and whole-frame
     fork
-      repeat (16) data_frame();
+      repeat (16) begin
+        if ($urandom_range(0, 3) == 0) begin
+          config_frame(1'b1, 1'b1);
+        end else begin
+          data_frame();
+        end
+      end
       begin
         repeat (3) begin
           repeat ($urandom_range(10, 40)) @(negedge clk_free);
@@ -567,11 +614,56 @@ module ctf_ingest_tb;
     repeat (3) data_frame();
     check_counters("after a stop");
 
+    // Link clock lost with a marker in flight, 1 to 4 cycles after it was
+    // sampled. The unit keeps framing, so the frame counts no error, and
+    // writing resumes at the next marker after present rises.
+    for (int delay = 1; delay <= 4; delay++) begin
+      data_frame();
+      valid_beat(1'b1, random_beat());
+      repeat (delay) begin
+        valid_beat(1'b0, random_beat());
+      end
+      lose_link();
+      repeat (6) begin
+        valid_beat(1'b0, random_beat());
+      end
+      present = 1'b1;
+      repeat (BEATS - 7 - delay) begin
+        valid_beat(1'b0, random_beat());
+      end
+      data_frame();
+    end
+
+    // Lost with a configuration key in flight, and over a marker
+    data_frame();
+    fork
+      config_frame(1'b1, 1'b1);
+      begin
+        repeat (3) @(negedge clk_free);
+        lose_link();
+        repeat (5) @(negedge clk_free);
+        present = 1'b1;
+      end
+    join
+    data_frame();
+    data_frame(BEATS - 2);
+    lose_link();
+    repeat (2) begin
+      valid_beat(1'b0, random_beat());
+    end
+    data_frame(4);
+    present = 1'b1;
+    data_frame(BEATS - 4, BEATS);
+    repeat (2) data_frame();
+    check_counters("after a lost link clock");
+
     // Core reset clears framing, counters and channel, not the pedestals
     data_frame(9);
+    rdata = ack_rdata;
     peer_clear_n = 1'b0;
     req_tag = '0;
     data_frame(7, BEATS);
+    expect_answer_kept(rdata, "core reset");
     peer_clear_n = 1'b1;
     data_frame(BEATS, BEATS);
     repeat (3) data_frame();
@@ -580,6 +672,7 @@ module ctf_ingest_tb;
     expect_register(GREG_THRESHOLD, value, "threshold after a core reset");
 
     // Link reset clears the pedestals too
+    rdata = ack_rdata;
     rst_n = 1'b0;
     req_tag = '0;
     for (int i = 0; i < PEDESTALS; i++) begin
@@ -587,6 +680,7 @@ module ctf_ingest_tb;
     end
     model_threshold = '0;
     idle(20);
+    expect_answer_kept(rdata, "link reset");
     rst_n = 1'b1;
     idle(4);
     value = '{32'd0, 32'd0};
@@ -594,16 +688,26 @@ module ctf_ingest_tb;
     repeat (3) data_frame();
     check_counters("after a link reset");
 
-    $display("words checked %0d and %0d, frames written %0d and %0d, config ends %0d and %0d",
+    $display("words checked %0d and %0d, frames written %0d and %0d, config keys %0d and ends %0d",
              words_checked[0], words_checked[1], frames_written[0], frames_written[1],
-             config_words[0], config_words[1]);
+             key_words[0], config_words[0]);
+    $display("lost with the link clock: words %0d and %0d, markers %0d and %0d",
+             lost_words[0], lost_words[1], lost_markers[0], lost_markers[1]);
     for (int d = 0; d < DUTS; d++) begin
       model_clear(d);
     end
     $display("framing errors %0d and %0d, bad checks %0d, frames cut %0d and %0d",
              total_framing[0], total_framing[1], total_bad_config[0], total_cut[0], total_cut[1]);
-    if (words_checked[0] < 500 || config_words[0] < 3) begin
+    if (words_checked[0] < 500 || config_words[0] < 3 || key_words[0] < 3) begin
       fail("too little traffic was checked");
+    end
+    if (key_words[1] != 0 || config_words[1] != 0) begin
+      fail("unit 1 wrote configuration words");
+    end
+    for (int d = 0; d < DUTS; d++) begin
+      if (lost_markers[d] < 3) begin
+        fail($sformatf("unit %0d had %0d markers in flight at a link loss", d, lost_markers[d]));
+      end
     end
     if (errors == 0) begin
       $display("PASS");
