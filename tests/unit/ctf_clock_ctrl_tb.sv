@@ -28,6 +28,7 @@ module ctf_clock_ctrl_tb;
   logic clk_gated;
   logic drain;
   logic resume;
+  logic flush;
   logic stop_ack;
   logic heartbeat;
 
@@ -43,6 +44,7 @@ module ctf_clock_ctrl_tb;
     .clk_gated (clk_gated),
     .drain     (drain),
     .resume    (resume),
+    .flush     (flush),
     .stop_ack  (stop_ack),
     .heartbeat (heartbeat)
   );
@@ -62,24 +64,57 @@ module ctf_clock_ctrl_tb;
   endtask
 
   // Gated edges and what the gated logic sees at each. After a gap in the
-  // gated clock, the first edge must see resume unless the gap held a reset.
+  // gated clock, the first edge must see resume unless the gap held a reset,
+  // and flush only where the gap was a stop requested during reset.
   int gated_edges = 0;
   int resume_edges = 0;
+  int flush_edges = 0;
   int edges_at_free = 0;
   logic gap = 1'b0;
   logic reset_gap = 1'b1;
   logic resume_check = 1'b1;
+  logic flush_due = 1'b0;
 
   always @(posedge clk_gated) begin
     gated_edges++;
     if (resume) begin
       resume_edges++;
     end
+    if (flush) begin
+      flush_edges++;
+    end
     if (resume_check && resume !== (gap && !reset_gap)) begin
       fail($sformatf("resume %b at a gated edge, gap %b, reset in gap %b", resume, gap, reset_gap));
     end
+    if (resume_check && flush !== (gap && flush_due)) begin
+      fail($sformatf("flush %b at a gated edge, gap %b, stop from reset %b", flush, gap, flush_due));
+    end
+    if (gap) begin
+      flush_due = 1'b0;
+    end
     gap = 1'b0;
     reset_gap = 1'b0;
+  end
+
+  // Flush is one free cycle wide, never with resume
+  int flush_pulses = 0;
+  logic flush_last = 1'b0;
+
+  always @(posedge clk_free) begin
+    #1;
+    if (flush && flush_last) begin
+      fail("flush longer than one cycle");
+    end
+    if (flush && resume) begin
+      fail("flush and resume together");
+    end
+    if (!rst_n && flush) begin
+      fail("flush not 0 in reset");
+    end
+    if (flush && !flush_last) begin
+      flush_pulses++;
+    end
+    flush_last = flush;
   end
 
   always @(posedge clk_free) begin
@@ -214,8 +249,8 @@ module ctf_clock_ctrl_tb;
       fail("stop_ack did not fall within three edges");
     end
     expect_outputs(1'b0, 1'b0, "restart edge");
-    if (!resume) begin
-      fail("resume not raised at the restart edge");
+    if (!resume || flush) begin
+      fail($sformatf("resume %b flush %b at the restart edge", resume, flush));
     end
     step();
     if (resume) begin
@@ -277,11 +312,19 @@ module ctf_clock_ctrl_tb;
     step();
     expect_outputs(1'b1, 1'b1, "first edge after the release with a request");
     expect_stopped(10, "released with a request");
+    flush_due = 1'b1;
     @(negedge clk_free);
     stop_req = 1'b0;
     wait (!stop_ack);
+    if (!flush) begin
+      fail("flush not raised at the end of a stop kept through reset");
+    end
     step();
     expect_running(6, "opened after a reset");
+    if (flush_edges != 1 || flush_pulses != 1) begin
+      fail($sformatf("%0d flush pulses, %0d seen gated, after a stop kept through reset", flush_pulses,
+                     flush_edges));
+    end
 
     // Request raised during reset
     #3;
@@ -295,10 +338,18 @@ module ctf_clock_ctrl_tb;
     step();
     expect_outputs(1'b1, 1'b1, "request raised in reset");
     expect_stopped(10, "request raised in reset");
+    flush_due = 1'b1;
     stop_req = 1'b0;
     wait (!stop_ack);
+    if (!flush || resume) begin
+      fail($sformatf("flush %b resume %b at the end of a stop requested in reset", flush, resume));
+    end
     step();
     expect_running(6, "opened after a reset with request");
+    if (flush_edges != 2 || flush_pulses != 2) begin
+      fail($sformatf("%0d flush pulses, %0d seen gated, after a stop requested in reset", flush_pulses,
+                     flush_edges));
+    end
 
     // Reset in mid-run, no request
     #2;
@@ -360,6 +411,9 @@ module ctf_clock_ctrl_tb;
     @(negedge clk_free);
     stop_req = 1'b0;
     step(10);
+    if (flush_pulses != 2) begin
+      fail($sformatf("%0d flush pulses without a reset", flush_pulses - 2));
+    end
 
     // Scan: both branches follow the scan clock
     close_check = 1'b0;

@@ -46,6 +46,7 @@ module ctf_tracklet_buffer_tb;
     .clk_gated (core_clk),
     .drain     (core_drain),
     .resume    (),
+    .flush     (),
     .stop_ack  (core_ack),
     .heartbeat ()
   );
@@ -69,6 +70,7 @@ module ctf_tracklet_buffer_tb;
     .clk_gated (mrg_clk),
     .drain     (mrg_drain),
     .resume    (),
+    .flush     (),
     .stop_ack  (mrg_ack),
     .heartbeat ()
   );
