@@ -104,9 +104,9 @@ reason = "peer reset indications: a domain's synchronized reset, released again 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_feed.g_watch[*].u_watch.hold"]
+from = ["u_feed.g_watch[*].u_watch.hold", "u_feed.g_watch[*].u_watch.lost"]
 modes = ["func"]
-reason = "the link hold from the core's watcher, asserted at once and released by a ctf_reset_sync on the link's free clock"
+reason = "the link hold and the lost-clock flag from the core's watcher, each asserted at once and released by a ctf_reset_sync on the link's free clock"
 
 # Held data
 [[crossing]]
