@@ -86,6 +86,9 @@ export SRAM_INPUT_BUFFER = sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Soft blockages beside the buffer SRAMs, found by this name prefix
+export BUFFER_STRIP_BLOCKAGES = 1
+export BUFFER_MACRO_PREFIX = u_tracklet_buffer.
 
 # Placement repair and timing repair
 export SETUP_SLACK_MARGIN = 0.0
