@@ -4,7 +4,9 @@ Pad-row cluster and tracklet finder: design review
 Before design work the plan was checked against the requirements by working
 concrete cases through it. Each of findings R1 to R13 has a failing case and
 was fixed in the plan. Findings S1 to S5 come from a second reading of the
-plan and were fixed in the same way. The last column names the bench run or flow run that covers each
+plan and were fixed in the same way. Findings P1 to P4 were found at the
+block's ports on the frozen RTL, and each was repaired in the RTL with a bench
+run that fails without the repair. The last column names the bench run or flow run that covers each
 case.
 
 .. list-table::
@@ -183,3 +185,37 @@ case.
      - The link watchers and the core-side acknowledge run on the ungated
        core clock.
      - link_loss
+   * - P1
+     - A link's reset asserted in the core cycle after the core's copy of the
+       answer tag matched gave a read-back with the error flag clear and data
+       0: the link side cleared its answer data at once, while the core took
+       it one cycle before it saw the link's clear.
+     - medium
+     - Request channel data, both ways, take no reset and stay as sent while
+       their sender is reset. Such an access completes with its data, as
+       *Interface of ctf*, section Resets, states.
+     - ack_reset, a sweep of the reset across the access
+   * - P2
+     - A configuration frame whose first command came late was executed,
+       since the key wrote no FIFO word and the feed timed the frame only
+       from command 1.
+     - medium
+     - The key is written as a key word, and the feed opens the frame there
+       and times every later word.
+     - config_late_key
+   * - P3
+     - A link clock lost within four link edges of a marker froze the marker
+       in the ingest's pipeline, and after the return it was written and bound
+       to a later bin.
+     - medium
+     - The core's watcher flags the loss, and the ingest holds its pipeline
+       and frame write clear until the core has seen the clock again.
+     - link_loss_marker
+   * - P4
+     - A core stop requested during rst_core_n ended without resume, so the
+       frame that waited in each FIFO was bound to a live bin (the fault of S4
+       by another way).
+     - medium
+     - The stop's end pulses flush, on which the feed discards the FIFOs'
+       words as at a restart, without a restart count, status record or gap.
+     - stop_in_reset

@@ -209,9 +209,11 @@ Configuration frames
 
 Configuration rides on link group 0 as a frame of 16 beats that takes the place
 of one data frame (*Interface of ctf*, section Configuration). The ingest
-recognizes the key where a marker is due and writes the 14 command beats as
-command words and the check as an end word, so the frame crosses to the core in
-the same FIFO as the data. The group-0 bin of that frame is empty.
+recognizes the key where a marker is due and writes it as a key word (an end
+word with bit 1 set), the 14 command beats as command words and the check as an
+end word, so the frame crosses to the core in the same FIFO as the data. The
+feed opens the frame at the key word and times every later word from there, as
+it does from a marker. The group-0 bin of that frame is empty.
 
 The feed hands these words to the configuration unit, which collects the
 commands and executes them one at a time once the end word shows a good check.
@@ -459,7 +461,9 @@ buffered reset tree that reaches every reset flop in the next cycle. The
 synchronizer runs while the domain is stopped, so a stopped domain still
 releases. The twin branch is balanced with the gated tree, so removal does not
 have to cover the insertion delay. Datapath registers (sample pipelines,
-dividers, FIFO storage) have no reset, and every control register has one.
+dividers, FIFO storage, request channel data) have no reset, and every control
+register has one. Channel data in particular must stay as sent while its sender
+is reset, since the receiver may take it in the cycle of the reset's assertion.
 
 Each side of a FIFO, request channel and the buffer is cleared by its own reset
 and by its peer's. The peer's synchronized reset is synchronized again on the
@@ -467,6 +471,9 @@ receiving side's twin clock, so it is asserted at once and released on the
 receiver's clock, and each side keeps its port idle until both are clear, also
 while the peer's clock is stopped. The stop controller holds the root gate
 closed during reset and opens it after release only when no stop is requested.
+A stop requested during reset ends with flush in place of resume: the core's
+feed then discards the words that waited in the FIFOs, as at a restart, but
+counts no restart, sends no status record and skips no bins.
 
 * rst_fe\ *g*\ _n clears ingest *g*, the link side of FIFO *g* and of request
   channel *g*, and through the peer clears their core sides. The feed then finds
@@ -601,9 +608,16 @@ side, also while the core itself is stopped. The watcher also holds the link
 (asynchronously) with its gate closed and its ingest out of frame, and drops
 the hold once the request has fallen and the clock is present again. The link's
 controller takes the hold through a reset synchronizer on its twin clock and
-then behaves as after a stop. A link whose clock returns without a stop request
-resumes at a marker as well, because the feed has aborted its partial frame and
-the ingest's framing check rejects the old frame's position.
+then behaves as after a stop.
+
+A loss can freeze a marker and the first beats of its frame, or the last beats
+of the frame before, in the ingest's pipeline, which would write them after the
+return. The watcher therefore flags the loss of a link that was present, and the
+ingest takes that flag through a reset synchronizer on its twin clock and holds
+its pipeline and frame write clear until the core has seen the clock again. A
+link whose clock returns without a stop request therefore resumes at a marker
+after the return, and the ingest's framing check rejects the old frame's
+position.
 
 Sizes and margins
 -----------------
@@ -670,17 +684,19 @@ registers, with a minimum of 0 on every port.
    * - core register to register
      - 9.980 - 0.299 = 9.68, with 5% OCV on cells and nets
    * - buffer read data to the first clk_mrg register
-     - 6.24 - 0.58 - 0.374 - 0.30 - 0.20 = 4.8 (estimate)
+     - 6.24 - 1.22 - 0.374 - 0.30 - 0.20 = 4.1 (estimate)
    * - core reset synchronizer to every core reset pin
      - one cycle, recovery at ss and removal at ff
 
 The buffer's read data arrive after the falling edge of clk_mrg, which leaves
 half a period (6.24 ns). The SRAM's Liberty view gives 0.383 to 0.529 ns from
-the falling edge to dout1, and with the 10% derate that we apply to the SRAMs
-the worst case is 0.58 ns. We take 0.30 ns for the register's setup at ss and
-0.20 ns for the clock of the SRAM arriving later than that of the register
-beside its pins. The SRAM has only a typical view, so this budget is an
-estimate.
+the falling edge to dout1 at the typical corner. The constraints scale the
+SRAM's arcs to ss by the kit's own flip-flop clock-to-output ratio (2.10) on
+top of the 10% for a typical-only view, so the worst case is 1.22 ns. We take
+0.30 ns for the register's setup at ss and 0.20 ns for the clock of the SRAM
+arriving later than that of the register beside its pins. The SRAM has only a
+typical view, and the scaling is the cells' and not its own, so this budget is
+an estimate.
 
 A 1.12 mm segment of the pass-through costs about 0.6 ns of buffered wire at
 ss, so each segment keeps several nanoseconds of its budget.
@@ -953,13 +969,17 @@ the real ones.
 Longest merger stop
 ~~~~~~~~~~~~~~~~~~~
 
-At the design point about 2 tracklets enter the buffer per bin, and the merger
-side normally keeps the buffer nearly empty. When the merger domain stops with
-an empty buffer, its 512 entries last 256 bins, or 5,120 core cycles. The link
+Tracks crossing the rows at the design point's 2 clusters per row and bin give
+about 2.45 tracklets per bin into the buffer, and the merger side normally keeps
+the buffer nearly empty. When the merger domain stops with an empty buffer at
+*r* tracklets per bin, its 512 entries last 512 / *r* bins, or 10,240 / *r*
+core cycles (5,120 at 2 tracklets per bin). The link
 stages then stall at their next tracklet while the row engines run on, so every
 stage falls one bin further behind per bin. The deepest stage, at about 25
-bins, reaches the 56-bin limit after another 31 bins (620 core cycles). A stop
-of 5,740 core cycles therefore loses nothing, and the interface states 5,700.
+bins, reaches the 56-bin limit after another 31 bins (620 core cycles). At 2
+tracklets per bin a stop of 5,740 core cycles therefore loses nothing, and the
+interface states 5,700. At *r* tracklets per bin the limit is about
+10,240 / *r* + 600 core cycles, some 4,780 at 2.45.
 At the default window the deepest stage is usually shallower. In the model
 above the stages can stall for 720 to 880 core cycles after the buffer fills
 before the first skip, which gives 5,840 to 6,000 core cycles and is consistent
