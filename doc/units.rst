@@ -65,9 +65,11 @@ frames with no channel access in flight. While ``drain`` is 1, beats of a new
 frame are not written (the link domain is about to stop). ``resume``: go out of
 frame.
 
-``present`` is 0 while the core finds the link's clock absent. It comes from
-the core's link watcher through a ctf_reset_sync on ``clk_free``, so it falls
-at once and rises on ``clk_free``. While it is 0 the pipeline's valid flags
+``present`` is 0 from the moment the core's link watcher finds a link that
+was present absent (its ``lost`` flag) until the watcher sees the clock again.
+It comes through a ctf_reset_sync on ``clk_free``, so it falls at once and
+rises on ``clk_free``; a link that was never present since the core's reset
+is not held by it. While it is 0 the pipeline's valid flags
 and the frame-write flag are held clear. Beats sampled before a loss of the
 clock, and beats after its return until the core has seen the clock again,
 therefore never reach the FIFO. The framing state (in frame, next beat index)
@@ -120,7 +122,9 @@ backpressure).
 
 It also holds the two link watchers (ctf_link_watch, on ``clk_free``):
 ``heartbeat[g]`` is synchronized, a link is present while a change was seen in
-the last 8 cycles, and ``link_present`` is that. A request ``stop_req_fe[g]``
+the last 8 cycles, and ``link_present`` is that. ``link_lost`` rises when a
+present link becomes absent and falls when it is present again; it is 0 after
+reset. A request ``stop_req_fe[g]``
 (synchronized) while absent raises ``sub_ack[g]`` and ``hold[g]``. ``sub_ack``
 falls when the request falls; ``hold`` falls when the request has fallen and
 the link is present.
