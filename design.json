@@ -58,11 +58,7 @@
       "+test=asym",
       "+test=overflow",
       "+test=stop_all",
-      "+test=core_phase",
-      "+test=ack_reset",
-      "+test=config_late_key",
-      "+test=link_loss_marker",
-      "+test=stop_in_reset"
+      "+test=core_phase"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2616,8 +2616,90 @@ module ctf_tb;
 
   ctf_sequences sequences;
 
+  // Run state: settings, expectations, scene, streams and scoreboard, the same at time 0 and before a folded part
+  function automatic void fresh_run_state();
+    for (int g = 0; g < GROUPS; g++) begin
+      group_state[g] = new();
+      group_blocked[g] = 0;
+      expected_framing[g] = 0;
+      framing_slack[g] = 0;
+      dropped_minimum[g] = 0;
+      phase_seen[g] = 0;
+      gap_position[g].delete();
+    end
+    expected_bad_check = 0;
+    expected_busy_drop = 0;
+    expected_restarts = 0;
+    restart_gaps.delete();
+    exact_counts = 1;
+    skips_allowed = 0;
+    current_shift = 0;
+    core_release_ns = 0.0;
+    counters_read_ns = 0.0;
+    next_tag = 0;
+    pending.delete();
+    forbidden_tag.delete();
+    optional_tag.delete();
+    watched_tag.delete();
+    counter.delete();
+    ready_mode = READY_LOW;
+    ready_percent = 100;
+    settings = new();
+    sequences.core_defaults();
+    scene = new(1400, random);
+    scene.dead[ROWS_PER_GROUP - 1][DEAD_PAD] = 1;
+    scene.dead[ROWS - 1][DEAD_PAD] = 1;
+    stream[0] = new(0, scene, random);
+    stream[1] = new(1, scene, random);
+    board = new(stream[0], stream[1]);
+  endfunction
+
+  // The sign-off takes twelve runs, so these hosts carry the later runs as further parts. Each part starts with
+  // a reset of every domain and a fresh run state, and every name still runs alone.
+  function automatic void run_parts(string name, ref string parts [$]);
+    parts.push_back(name);
+    case (name)
+      "config": begin
+        parts.push_back("ack_reset");
+        parts.push_back("config_late_key");
+      end
+      "link_loss": parts.push_back("link_loss_marker");
+      "reset_stopped": parts.push_back("stop_in_reset");
+      default: ;
+    endcase
+  endfunction
+
+  task automatic run_part(string name);
+    case (name)
+      "workload": sequences.run_workload(0);
+      "wide": sequences.run_workload(1);
+      "stop_restart": sequences.run_stop_restart();
+      "reset_alone": sequences.run_reset_alone();
+      "reset_min": sequences.run_reset_min();
+      "reset_stopped": sequences.run_reset_stopped();
+      "link_loss": sequences.run_link_loss();
+      "config": sequences.run_config();
+      "asym": sequences.run_asym();
+      "overflow": sequences.run_overflow();
+      "stop_all": sequences.run_stop_all();
+      "core_phase": sequences.run_core_phase();
+      "ack_reset": sequences.run_ack_reset();
+      "config_late_key": sequences.run_config_late_key();
+      "link_loss_marker": sequences.run_link_loss_marker();
+      "stop_in_reset": sequences.run_stop_in_reset();
+      default: error($sformatf("no run named %s", name));
+    endcase
+  endtask
+
+  // A folded part must find every stop request low and both link clocks running, as at time 0
+  function automatic void check_idle_ports(string name);
+    if ({stop_req_core, stop_req_fe0, stop_req_fe1, stop_req_mrg} !== 4'b0) error($sformatf("bench schedule: a stop request is still high before part %s", name));
+    if (!link_enable[0] || !link_enable[1]) error($sformatf("bench schedule: a link clock is still off before part %s", name));
+  endfunction
+
   // Run selection
   initial begin
+    string parts [$];
     errors = 0;
     clocks_started = 0;
     seed = 1;
@@ -2648,12 +2730,6 @@ module ctf_tb;
       link_valid[g] = 0;
       link_first[g] = 0;
       link_data[g] = '0;
-      group_state[g] = new();
-      group_blocked[g] = 0;
-      expected_framing[g] = 0;
-      framing_slack[g] = 0;
-      dropped_minimum[g] = 0;
-      phase_seen[g] = 0;
     end
     for (int d = 0; d < 4; d++) begin
       x_armed[d] = 0;
@@ -2662,15 +2738,6 @@ module ctf_tb;
     end
     pass_cycles = 0;
     unknown_reports = 0;
-    expected_bad_check = 0;
-    expected_busy_drop = 0;
-    expected_restarts = 0;
-    exact_counts = 1;
-    skips_allowed = 0;
-    current_shift = 0;
-    next_tag = 0;
-    ready_mode = READY_LOW;
-    ready_percent = 100;
     last_valid = 0;
     last_ready = 0;
     last_data = '0;
@@ -2696,15 +2763,8 @@ module ctf_tb;
     rst_fe0_n = 1'b1;
     rst_fe1_n = 1'b1;
     rst_mrg_n = 1'b1;
-    settings = new();
     sequences = new();
-    sequences.core_defaults();
-    scene = new(1400, random);
-    scene.dead[ROWS_PER_GROUP - 1][DEAD_PAD] = 1;
-    scene.dead[ROWS - 1][DEAD_PAD] = 1;
-    stream[0] = new(0, scene, random);
-    stream[1] = new(1, scene, random);
-    board = new(stream[0], stream[1]);
+    fresh_run_state();
     watchdog_ns = 600000.0;
     if (test == "overflow") watchdog_ns = 900000.0;
     note($sformatf("run %s, seed %0d, core period %0.3f ns", test, seed, core_period));
@@ -2717,25 +2777,20 @@ module ctf_tb;
         $finish;
       end
     join_none
-    case (test)
-      "workload": sequences.run_workload(0);
-      "wide": sequences.run_workload(1);
-      "stop_restart": sequences.run_stop_restart();
-      "reset_alone": sequences.run_reset_alone();
-      "reset_min": sequences.run_reset_min();
-      "reset_stopped": sequences.run_reset_stopped();
-      "link_loss": sequences.run_link_loss();
-      "config": sequences.run_config();
-      "asym": sequences.run_asym();
-      "overflow": sequences.run_overflow();
-      "stop_all": sequences.run_stop_all();
-      "core_phase": sequences.run_core_phase();
-      "ack_reset": sequences.run_ack_reset();
-      "config_late_key": sequences.run_config_late_key();
-      "link_loss_marker": sequences.run_link_loss_marker();
-      "stop_in_reset": sequences.run_stop_in_reset();
-      default: error($sformatf("no run named %s", test));
-    endcase
+    run_parts(test, parts);
+    foreach (parts[i]) begin
+      int errors_before;
+
+      // Clock counts, pass-through, X checks and the merger handshake run on across parts
+      if (i > 0) begin
+        check_idle_ports(parts[i]);
+        fresh_run_state();
+        note($sformatf("part %0d of run %s: %s", i + 1, test, parts[i]));
+      end
+      errors_before = errors;
+      run_part(parts[i]);
+      if (parts.size() > 1) note($sformatf("part %s: %0d errors", parts[i], errors - errors_before));
+    end
     note($sformatf("%0d records taken, %0d errors, %0.0f core cycles", records_taken, errors, $realtime / core_period));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench once and runs the named runs (all sixteen by default)
+# Builds the top-level testbench once and runs the named runs (the sign-off's twelve by default)
 #   tb/run.sh [RUN...]               two-state, Verilator
 #   tb/run.sh --four-state [RUN...]  four-state, through the wrapper that tools/ gives for the team simulator
 set -euo pipefail
@@ -14,8 +14,7 @@ if [ "${1:-}" = --four-state ]; then
   four_state=1
   shift
 fi
-runs=(workload wide stop_restart reset_alone reset_min reset_stopped link_loss config asym overflow stop_all core_phase
-  ack_reset config_late_key link_loss_marker stop_in_reset)
+runs=(workload wide stop_restart reset_alone reset_min reset_stopped link_loss config asym overflow stop_all core_phase)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
