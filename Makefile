@@ -97,7 +97,7 @@ $(eval $(call stamp,5_resize,$(RESULTS_DIR)/4_place.odb $(SDC_FILES) flow/5_resi
   $(LAYOUT_VIEWS),DONT_USE_CELLS TIE_CELL_NAME NPC_PADDED_CELLS SRAM_NAME SRAM_INPUT_BUFFER SETUP_SLACK_MARGIN MAX_REPAIR_UTILIZATION \
   GRT_LAYER_ADJUSTMENTS))
 
-$(eval $(call stamp,6_stitch,$(RESULTS_DIR)/5_resize.odb $(SDC_FILES) flow/6_stitch.tcl \
+$(eval $(call stamp,6_stitch,$(RESULTS_DIR)/5_resize.odb $(SDC_FILES) flow/6_stitch.tcl flow/port_buffer.tcl \
   $(LAYOUT_VIEWS),DONT_USE_CELLS TIE_CELL_NAME NPC_PADDED_CELLS SCAN_CHAINS PORT_BUFFER_CELL MAX_REPAIR_UTILIZATION))
 $(eval $(call stamp,7_cts,$(RESULTS_DIR)/6_stitch.odb $(SDC_FILES) flow/7_cts.tcl flow/scan_clock.tcl flow/port_clock.tcl flow/clock_tree.tcl \
   $(LAYOUT_VIEWS),DONT_USE_CELLS TIE_CELL_NAME NPC_PADDED_CELLS FAST_LIB CTS_BUFFERS CTS_ROOT_BUFFER \
@@ -108,7 +108,7 @@ $(eval $(call stamp,7_cts,$(RESULTS_DIR)/6_stitch.odb $(SDC_FILES) flow/7_cts.tc
   OWN_TREE_MIN_SINKS OWN_TREE_INVERTER OWN_TREE_INVERTERS OWN_TREE_GATE OWN_TREE_GATE_BUFFER OWN_TREE_GATE_OFFSET OWN_TREE_LEAF OWN_TREE_FANOUTS OWN_TREE_MAX_LOAD \
   OWN_TREE_WIRE_CAP OWN_TREE_EVEN OWN_TREE_MAX_SLEW \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_REPAIR_UTILIZATION))
-$(eval $(call stamp,8_grt,$(RESULTS_DIR)/7_cts.odb $(SDC_FILES) flow/8_grt.tcl flow/scan_clock.tcl flow/port_clock.tcl \
+$(eval $(call stamp,8_grt,$(RESULTS_DIR)/7_cts.odb $(SDC_FILES) flow/8_grt.tcl flow/scan_clock.tcl flow/port_clock.tcl flow/port_buffer.tcl \
   $(LAYOUT_VIEWS),DONT_USE_CELLS TIE_CELL_NAME NPC_PADDED_CELLS FAST_LIB GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS \
   GRT_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_REPAIR_UTILIZATION \
   DIODE_CELL ANTENNA_RATIO_MARGIN))

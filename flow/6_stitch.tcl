@@ -248,45 +248,9 @@ foreach iterm [$tied getITerms] {
 odb::dbInst_destroy $tie
 odb::dbNet_destroy $tied
 
-# Port buffers: every other port meets a buffer from synthesis, and the
-# chains reach the scan ports only now. A scan port whose net touches any
-# cell other than a buffer gets one beside it.
-proc is_buffer {iterm} {
-  return [regexp {__(buf|clkbuf)_} [[[$iterm getInst] getMaster] getName]]
-}
-
-proc buffer_port {bterm master} {
-  set net [$bterm getNet]
-  set plain 1
-  foreach iterm [$net getITerms] {
-    if {![is_buffer $iterm]} {
-      set plain 0
-    }
-  }
-  if {$plain} {
-    return 0
-  }
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  set inst [odb::dbInst_create $::block $master ${name}_port_buffer]
-  set inner [odb::dbNet_create $::block ${name}_port]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $inner
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $inner
-  }
-  set box [$bterm getBBox]
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  return 1
-}
+# Port buffers: the chains reach the scan ports only now. A scan port whose
+# net touches any cell other than a buffer gets one beside it.
+source flow/port_buffer.tcl
 
 set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set buffered 0

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/scan_clock.tcl
 source flow/port_clock.tcl
+source flow/port_buffer.tcl
 
 load_stage_corners 7_cts
 setup_timing_propagated
@@ -32,6 +33,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_utilization $::env(MAX_REPAIR_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_utilization $::env(MAX_REPAIR_UTILIZATION)
+set ::block [ord::get_db_block]
+puts "bare ports buffered: [buffer_bare_ports [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_2_congestion.rpt
 check_antennas -report_file $reports/8_grt_antennas.rpt

@@ -99,9 +99,11 @@ export MAX_REPAIR_UTILIZATION = 70
 export GRT_LAYER_ADJUSTMENTS = li1 0.9 met1 0.3 met2 0.2 met3 0.2 met4 0.2
 
 # Clock trees
-# The tree builder branches in two at every level, so wide clusters, long
-# hops between buffers and a loose slew aim above the leaves (load ratio)
-# keep its depth down. The sink slew aim at the slow
+# The tree builder branches in two at every level, so wide clusters and a
+# loose slew aim above the leaves (load ratio) keep its depth down. A hop
+# gets a repeater every 500 um: with 1,500 um a hop from the strip south of
+# the buffer SRAMs round a bank SRAM read 0.52 ns of slew at sign-off
+# (run 011). The sink slew aim at the slow
 # corner (4/5 of the limit given) keeps clock pins near 0.13 ns at the typical
 # corner, under its 0.15 ns limit. Skew is held well inside the 0.6 ns budget,
 # since routing and the fast corner add to it. Each new cell of the tree
@@ -114,7 +116,7 @@ export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 48
 export CTS_CLUSTER_DIAMETER = 150
-export CTS_BUFFER_DISTANCE = 1500
+export CTS_BUFFER_DISTANCE = 500
 export CTS_LOAD_RATIO = 2.0
 export CTS_CAP_DERATE = 0.15
 export CTS_SINK_BUFFER = sky130_fd_sc_hd__clkbuf_16
@@ -188,9 +190,12 @@ export DETAILED_ROUTE_ITERATIONS = 64
 
 # Timing ECO on the routed layout
 # The margins cover the step from the flow's nominal extraction to sign-off's
-# maximum and minimum RC, about 11% of the wire part of each path.
+# maximum and minimum RC, about 11% of the wire part of each path. The core's
+# reset reaches the far registers through some 35 buffers, on which sign-off
+# read recovery 0.27 ns worse than the flow (run 011), so setup-type checks
+# get 0.35 ns.
 export ECO_ROUNDS = 3
-export ECO_SETUP_MARGIN = 0.10
+export ECO_SETUP_MARGIN = 0.35
 export ECO_HOLD_MARGIN = 0.05
 # Data nets are held to 0.40 ns of slew: sign-off read a pin at 0.504 ns
 # that the flow read at 0.429 (run 009, under a limit of 0.44), a ratio of
