@@ -114,9 +114,10 @@ case.
        counted in shift mode as well, where clk_scan runs through it (the
        plan, section Clock insertion and skew).
      - the clock skew and insertion script over all registers and macro clock
-       pins, every corner, both modes; on run 010 skew is within 0.6 ns
-       everywhere, and insertion at ss within budget on clk_mrg alone
-       (clk_core 4.19 ns against 4.0)
+       pins, every corner, both modes; on run 011 skew is 0.657 ns on
+       clk_core and within 0.6 ns on the others, and insertion at ss is over
+       budget on every tree (clk_core 4.25 ns against 4.0, clk_mrg 5.31
+       against 3.5)
    * - R11
      - Setting ROWS to the value nearest 90,000 placed cells picked 7 once
        placement added its 6%, which gives nine SRAMs. The link stage
