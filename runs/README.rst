@@ -36,7 +36,7 @@ on. Hold is at ff_n40C_1v95.
      - not repaired (no fast corner yet)
      - 0.1% of the die above 100% (estimate)
      - not routed
-     - 5.53 (cells, taps and macros, 61% of the core)
+     - 5.63 (cells, taps and macros, 62% of the core)
    * - first routed layouts A to D (record 003)
      - 1c78d45 (A, B, C), 7205b19 (D)
      - A global route (overflow); B, C, D GDS
@@ -109,3 +109,13 @@ on. Hold is at ff_n40C_1v95.
      - 5,267 tracks on 2,864 gcell edges in the final global route's congestion report, no edge without capacity
      - 0 router violations, 0 wiring faults; sign-off DRC 0
      - 5.62 (cells, taps and macros, 62% of the core)
+   * - RTL repairs at the ports, SRAM arcs at the corners, strip blockages (record 011)
+     - a631fe2 (RTL), dddbfe8 (flow), 5283be0 (bench)
+     - GDS, whole sign-off: SIGNOFF FAIL (electrical)
+     - +0.398 (sign-off: +0.282)
+     - 0.000
+     - +0.112 (sign-off: +0.1075 functional and shift)
+     - 840 tracks on 709 gcell edges after the repairs of global routing, no edge short of tracks
+     - 0 router violations, 0 wiring faults; sign-off DRC passes
+     - 5.63 (cells, taps and macros, 62% of the core)
+
