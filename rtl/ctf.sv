@@ -336,6 +336,7 @@ module ctf
     .fifo_rd_empty  (fifo_rd_empty),
     .fifo_rd_level  (fifo_rd_level),
     .heartbeat      (fe_heartbeat),
+    .link_clear_n   (fe_clear_core_n),
     .stop_req_fe    (stop_req_fe),
     .link_present   (link_present),
     .link_lost      (link_lost),

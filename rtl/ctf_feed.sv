@@ -24,6 +24,7 @@ module ctf_feed
   input  logic [GROUPS-1:0]              fifo_rd_empty,
   input  logic [GROUPS-1:0][4:0]         fifo_rd_level,
   input  logic [GROUPS-1:0]              heartbeat,
+  input  logic [GROUPS-1:0]              link_clear_n,
   input  logic [GROUPS-1:0]              stop_req_fe,
   output logic [GROUPS-1:0]              link_present,
   output logic [GROUPS-1:0]              link_lost,
@@ -66,6 +67,7 @@ module ctf_feed
     ctf_link_watch u_watch (
       .clk       (clk_free),
       .rst_n     (rst_n),
+      .clear_n   (link_clear_n[g]),
       .heartbeat (heartbeat[g]),
       .stop_req  (stop_req_fe[g]),
       .present   (link_present[g]),

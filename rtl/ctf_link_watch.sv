@@ -1,7 +1,12 @@
-// Link clock presence and the core side's stop acknowledge for an absent link
+// Link clock presence and the core side's stop acknowledge for an absent link.
+// lost marks a link clock that stopped while the link was out of reset: it
+// rises only once a heartbeat edge has been seen since the link's reset was
+// last released on the core clock (clear_n), and clear_n low clears it, so a
+// link reset, which stops the heartbeat too, never raises it.
 module ctf_link_watch (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear_n,
   input  logic heartbeat,
   input  logic stop_req,
   output logic present,
@@ -14,6 +19,7 @@ module ctf_link_watch (
 
   logic       beat_seen;
   logic       beat_last;
+  logic       armed;
   logic       request;
   logic [3:0] quiet;
   logic [3:0] quiet_next;
@@ -47,6 +53,7 @@ module ctf_link_watch (
       beat_last <= 1'b0;
       quiet <= ABSENT_AFTER;
       present <= 1'b0;
+      armed <= 1'b0;
       lost <= 1'b0;
       sub_ack <= 1'b0;
       hold <= 1'b0;
@@ -54,7 +61,8 @@ module ctf_link_watch (
       beat_last <= beat_seen;
       quiet <= quiet_next;
       present <= (quiet_next != ABSENT_AFTER);
-      lost <= (quiet_next == ABSENT_AFTER) & (lost | present);
+      armed <= clear_n & (armed | (beat_seen != beat_last));
+      lost <= clear_n & (quiet_next == ABSENT_AFTER) & (lost | (present & armed));
       sub_ack <= request & (sub_ack | ~present);
       hold <= (request & ~present) | (hold & (request | ~present));
     end
