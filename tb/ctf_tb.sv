@@ -2612,6 +2612,125 @@ module ctf_tb;
                               $sformatf("the core's gate opened in model bin %0d, so only frames sampled after it may be bound", resume_frame)));
     endtask
 
+    // Empty-bin counters of both groups
+    task read_empty(ref int count [GROUPS]);
+      int values [int];
+      read_registers('{ADDRESS_EMPTY0, ADDRESS_EMPTY0 + 1}, values);
+      for (int g = 0; g < GROUPS; g++) count[g] = values[ADDRESS_EMPTY0 + g];
+    endtask
+
+    // Link resets in mid-traffic, each released so that a later marker is sampled on the given rising edge of the
+    // link clock after the release. That frame must be bound and processed, so a reset leaves empty only the bins
+    // from the one it cut to the one before the marker.
+    task run_link_reset_first_beat();
+      int edge_plan [12] = '{4, 5, 6, 7, 4, 5, 6, 9, 4, 5, 6, 12};
+      int resets;
+      int first_bin;
+      int empty [GROUPS];
+      int lost_total;
+      int lost_at [int];
+      int tried_at [int];
+      string summary;
+      resets = 2 * $size(edge_plan);
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      scene.add_tracks(first_bin, first_bin + 10 * resets + 20, 3.4, 0.8, 1.5);
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      wait_beat(0, first_bin + 10, 0);
+      read_empty(empty);
+      lost_total = 0;
+      for (int i = 0; i < resets; i++) begin
+        ctf_ingest_state cleared = new();
+        int group;
+        int domain;
+        int marker_edge;
+        int slot;
+        int assert_beat;
+        int reset_frame;
+        int marker_frame;
+        int count [GROUPS];
+        int expected [GROUPS];
+        real phase;
+        real minimum_ns;
+        real release_at;
+        real latest;
+        real assert_at;
+        real start_ns;
+        group = i % 2;
+        domain = group == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
+        marker_edge = edge_plan[i / 2];
+
+        // Each of edges 4 to 6 comes three times on each link, and its six releases fall in six slots of the link cycle
+        slot = (i / 2) / 4 * 2 + group;
+        phase = 0.08 + 0.84 * (slot + random.uniform()) / 6.0;
+
+        // Positions count link cycles from the negedge that drives beat 0 of the reset frame. The marker of frame
+        // m is sampled at (m - reset_frame) * 16 + 0.5 and the release lies marker_edge - 1 + phase cycles before
+        // it. The assertion comes at beat 10 or later, ten link cycles after the last beat of the frame before, which
+        // the core has then read, so only the frame in progress is cut.
+        minimum_ns = 201.0 + random.span(0.0, 40.0);
+        reset_frame = link_frame[group] + 1;
+        marker_frame = reset_frame;
+        do begin
+          marker_frame++;
+          release_at = (marker_frame - reset_frame) * BEATS + 0.5 - (marker_edge - 1) - phase;
+        end while ((release_at - 10.1) * link_period < minimum_ns);
+        latest = release_at - minimum_ns / link_period;
+        if (latest > 15.8) latest = 15.8;
+        assert_at = random.span(10.1, latest);
+        assert_beat = $rtoi($floor(assert_at));
+        if (assert_at - assert_beat < 0.02) assert_at += 0.02;
+
+        // Straight tracks over all rows, so that the bin after the marker's carries clusters of the reset rows
+        add_slope_track(bin_of(group, marker_frame) + 1, 0, 0, ROWS - 1);
+        add_slope_track(bin_of(group, marker_frame) + 2, 0, 0, ROWS - 1);
+        note($sformatf("reset %0d of link %0d: asserted at beat %0d of frame %0d, held %0.1f ns, released %0.2f link cycles before edge 1, marker of frame %0d on edge %0d",
+                       i, group, assert_beat, reset_frame, (release_at - assert_at) * link_period, phase, marker_frame, marker_edge));
+
+        wait_beat(group, reset_frame, assert_beat);
+        start_ns = $realtime - 0.05 - assert_beat * link_period;
+        #(start_ns + assert_at * link_period - $realtime);
+        set_reset(domain, 1'b0);
+        #(start_ns + release_at * link_period - $realtime);
+        set_reset(domain, 1'b1);
+        stream[group].set_belief(cleared);
+        group_state[group].clear();
+        add_outage($sformatf("reset %0d of link %0d", i, group), group == 0, group == 1,
+                   bin_of(group, reset_frame), bin_of(group, reset_frame), bin_of(group, marker_frame), bin_of(group, marker_frame));
+
+        // Between two reads the counters grow by the bins of the reset and by the bin of one configuration frame
+        wait_beat(group, marker_frame + 2, 0);
+        read_empty(count);
+        for (int g = 0; g < GROUPS; g++) expected[g] = (g == 0 ? 1 : 0) + (g == group ? marker_frame - reset_frame : 0);
+        if (!tried_at.exists(marker_edge)) begin
+          tried_at[marker_edge] = 0;
+          lost_at[marker_edge] = 0;
+        end
+        tried_at[marker_edge]++;
+        for (int g = 0; g < GROUPS; g++) begin
+          if (count[g] < 0 || empty[g] < 0) begin
+            error($sformatf("empty-bin counter of group %0d could not be read after reset %0d", g, i));
+          end else if (count[g] - empty[g] != expected[g]) begin
+            if (g == group && count[g] - empty[g] == expected[g] + 1) begin
+              lost_total++;
+              lost_at[marker_edge]++;
+              error($sformatf("reset %0d of link %0d: the frame whose marker came on link edge %0d after the release was not bound (group %0d counts %0d empty bins, expected %0d)",
+                              i, group, marker_edge, g, count[g] - empty[g], expected[g]));
+            end else begin
+              error($sformatf("reset %0d of link %0d: group %0d counts %0d empty bins, expected %0d", i, group, g,
+                              count[g] - empty[g], expected[g]));
+            end
+          end
+        end
+        empty = count;
+      end
+
+      summary = "";
+      foreach (tried_at[marker_edge]) summary = {summary, $sformatf(", edge %0d: %0d of %0d", marker_edge, lost_at[marker_edge], tried_at[marker_edge])};
+      note($sformatf("%0d of %0d link resets lost the frame of their first marker%s", lost_total, resets, summary));
+      finish_run();
+    endtask
+
   endclass
 
   ctf_sequences sequences;
@@ -2663,6 +2782,7 @@ module ctf_tb;
         parts.push_back("ack_reset");
         parts.push_back("config_late_key");
       end
+      "reset_alone": parts.push_back("link_reset_first_beat");
       "link_loss": parts.push_back("link_loss_marker");
       "reset_stopped": parts.push_back("stop_in_reset");
       default: ;
@@ -2687,6 +2807,7 @@ module ctf_tb;
       "config_late_key": sequences.run_config_late_key();
       "link_loss_marker": sequences.run_link_loss_marker();
       "stop_in_reset": sequences.run_stop_in_reset();
+      "link_reset_first_beat": sequences.run_link_reset_first_beat();
       default: error($sformatf("no run named %s", name));
     endcase
   endtask
