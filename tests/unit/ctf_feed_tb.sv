@@ -392,6 +392,7 @@ module ctf_feed_tb;
     .fifo_rd_empty  (fifo_rd_empty),
     .fifo_rd_level  (fifo_rd_level),
     .heartbeat      (heartbeat),
+    .link_clear_n   (fe_clear_core_n),
     .stop_req_fe    (stop_req[GROUPS-1:0]),
     .link_present   (link_present),
     .link_lost      (link_lost),
@@ -577,9 +578,16 @@ module ctf_feed_tb;
     end
   end
 
-  // The lost flag rises with the fall of present and falls with its rise
+  // The lost flag is 0 while link_clear_n is low. It rises with the fall of present only if a heartbeat edge
+  // was seen since link_clear_n last rose, and falls with the rise of present. The watcher sees an edge two or
+  // three cycles late, so an edge in the few cycles before link_clear_n rises may or may not count.
   logic [GROUPS-1:0] present_last = '0;
   logic [GROUPS-1:0] lost_last = '0;
+  logic [GROUPS-1:0] clear_last = '0;
+  logic [GROUPS-1:0] heartbeat_last = '0;
+  logic [GROUPS-1:0] armed_sure = '0;
+  logic [GROUPS-1:0] armed_maybe = '0;
+  int                beat_age [GROUPS];
   int                losses [GROUPS];
 
   always @(posedge core_clk_free) begin
@@ -590,17 +598,63 @@ module ctf_feed_tb;
       end
     end else if (reset_done) begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (link_lost[g] !== (!link_present[g] && (lost_last[g] || present_last[g]))) begin
-          fail($sformatf("group %0d lost flag %b, present %b after %b", g, link_lost[g], link_present[g],
-                         present_last[g]));
+        logic  fall;
+        logic  must;
+        logic  may;
+        string armed;
+        fall = present_last[g] && !link_present[g] && !lost_last[g];
+        must = (!link_present[g] && lost_last[g]) || (fall && armed_sure[g]);
+        may = (!link_present[g] && lost_last[g]) || (fall && armed_maybe[g]);
+
+        // link_clear_n falls at once, so in the cycle of its fall the flag may already be clear
+        if (!fe_clear_core_n[g]) begin
+          must = 1'b0;
+        end
+        if (!clear_last[g]) begin
+          may = 1'b0;
+        end
+        if ((link_lost[g] === 1'b1 && !may) || (link_lost[g] !== 1'b1 && must)) begin
+          if (armed_sure[g]) begin
+            armed = "1";
+          end else if (armed_maybe[g]) begin
+            armed = "either";
+          end else begin
+            armed = "0";
+          end
+          fail($sformatf("group %0d lost flag %b, present %b after %b, link_clear_n %b after %b, armed %s", g,
+                         link_lost[g], link_present[g], present_last[g], fe_clear_core_n[g], clear_last[g],
+                         armed));
         end
         if (link_lost[g] && !lost_last[g]) begin
           losses[g]++;
         end
       end
     end
+
+    // Heartbeat edges since link_clear_n rose
+    for (int g = 0; g < GROUPS; g++) begin
+      logic beat;
+      beat = heartbeat[g] != heartbeat_last[g];
+      if (beat) begin
+        beat_age[g] = 0;
+      end else if (beat_age[g] < 100) begin
+        beat_age[g]++;
+      end
+      if (!core_rst_n || !fe_clear_core_n[g]) begin
+        armed_sure[g] = 1'b0;
+        armed_maybe[g] = 1'b0;
+      end else if (!clear_last[g]) begin
+        armed_sure[g] = beat;
+        armed_maybe[g] = beat_age[g] <= 3;
+      end else if (beat) begin
+        armed_sure[g] = 1'b1;
+        armed_maybe[g] = 1'b1;
+      end
+    end
     present_last = link_present;
     lost_last = link_lost;
+    clear_last = fe_clear_core_n;
+    heartbeat_last = heartbeat;
   end
 
   // Flush pulses of the core's controller and of the FIFOs
@@ -1307,8 +1361,8 @@ module ctf_feed_tb;
     $display("beats checked %0d, configuration words %0d, status records %0d, aborted %0d and %0d",
              beats_checked, cfg_log_kind.size(), status_log.size(), aborted_count[0], aborted_count[1]);
     $display("bin jumps %0d, flushes %0d, group 1 losses %0d", bin_jumps, flushes, losses[1]);
-    // Group 1 is lost twice with its clock and once with its reset
-    if (bin_jumps != 7 || flushes != 1 || losses[1] != 3 || losses[0] != 0) begin
+    // Group 1 is lost twice with its clock, and its reset raises no loss
+    if (bin_jumps != 7 || flushes != 1 || losses[1] != 2 || losses[0] != 0) begin
       fail("restarts, flushes or link losses not as run");
     end
     if (good_closes[0] < 100 || good_closes[1] < 100) begin
