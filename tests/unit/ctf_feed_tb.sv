@@ -1296,6 +1296,42 @@ module ctf_feed_tb;
     expect_frames(1, first_after[1], last_delivered[1], "after a link reset");
     expect_counter(1, GREG_FRAMING, 0, "framing errors after a link reset");
 
+    // Group 1 loses its clock, is reset while it is absent and gets its clock
+    // back during the reset. The clock stays off for two frames' time and the
+    // source skips two frames, so the markers keep their bins.
+    aborted[1] = int'(aborted_count[1]);
+    wait_beat(1, 6);
+    lost = source_id[1];
+    @(negedge link_clk[1]);
+    link_running[1] = 1'b0;
+    core_cycles(14);
+    if (!link_lost[1]) begin
+      fail("group 1 not flagged lost 14 cycles after its clock stopped");
+    end
+    rst_fe_pin_n[1] = 1'b0;
+    req_tag[1] = '0;
+    check_samples[1] = 1'b0;
+    core_cycles(26);
+    skip_beats[1] = 2 * BEATS;
+    link_running[1] = 1'b1;
+    core_cycles(25);
+    for (int i = 0; i < PEDESTALS; i++) begin
+      model_pedestal[1][i] = '0;
+    end
+    model_threshold[1] = '0;
+    rst_fe_pin_n[1] = 1'b1;
+    from[1] = source_id[1];
+    watch_first[1] = 1'b1;
+    wait_frames(1, 6);
+    check_samples[1] = 1'b1;
+    expect_lost(1, lost, "lost clock before a link reset");
+    expect_aborted(1, aborted[1] + 1, "lost clock before a link reset");
+    if (first_after[1] > from[1] + 2) begin
+      fail($sformatf("group 1 resumed at frame %0d after a reset released in frame %0d", first_after[1], from[1]));
+    end
+    expect_frames(1, first_after[1], last_delivered[1], "after a link reset with the clock lost");
+    expect_counter(1, GREG_FRAMING, 0, "framing errors after a link reset with the clock lost");
+
     // Core stop requested during a core reset. The frames that waited in the
     // FIFOs are flushed, and no restart is counted, no status record sent and
     // no bin skipped.
@@ -1361,8 +1397,8 @@ module ctf_feed_tb;
     $display("beats checked %0d, configuration words %0d, status records %0d, aborted %0d and %0d",
              beats_checked, cfg_log_kind.size(), status_log.size(), aborted_count[0], aborted_count[1]);
     $display("bin jumps %0d, flushes %0d, group 1 losses %0d", bin_jumps, flushes, losses[1]);
-    // Group 1 is lost twice with its clock, and its reset raises no loss
-    if (bin_jumps != 7 || flushes != 1 || losses[1] != 2 || losses[0] != 0) begin
+    // Group 1 loses its clock three times, and its resets raise no loss
+    if (bin_jumps != 7 || flushes != 1 || losses[1] != 3 || losses[0] != 0) begin
       fail("restarts, flushes or link losses not as run");
     end
     if (good_closes[0] < 100 || good_closes[1] < 100) begin
