@@ -4,7 +4,7 @@ Pad-row cluster and tracklet finder: design review
 Before design work the plan was checked against the requirements by working
 concrete cases through it. Each of findings R1 to R13 has a failing case and
 was fixed in the plan. Findings S1 to S5 come from a second reading of the
-plan and were fixed in the same way. Findings P1 to P4 were found at the
+plan and were fixed in the same way. Findings P1 to P5 were found at the
 block's ports on the frozen RTL, and each was repaired in the RTL with a bench
 run that fails without the repair. The last column names the bench run or flow run that covers each
 case.
@@ -220,3 +220,14 @@ case.
      - The stop's end pulses flush, on which the feed discards the FIFOs'
        words as at a restart, without a restart count, status record or gap.
      - stop_in_reset
+   * - P5
+     - A link reset in mid-traffic stopped the heartbeat, so the core's watcher
+       raised its lost flag inside the reset and the ingest's pipeline stayed
+       clear for about five link cycles past the release. A marker on the
+       fourth to sixth link edge after the release opened a frame that was
+       never written, and its bin came out empty.
+     - medium
+     - The watcher raises the flag only after a heartbeat change seen since
+       the core's copy of the link reset was released, and that reset clears
+       it.
+     - link_reset_first_beat (part of reset_alone)

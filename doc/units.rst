@@ -65,8 +65,9 @@ frames with no channel access in flight. While ``drain`` is 1, beats of a new
 frame are not written (the link domain is about to stop). ``resume``: go out of
 frame.
 
-``present`` is 0 from the moment the core's link watcher finds a link that
-was present absent (its ``lost`` flag) until the watcher sees the clock again.
+``present`` is 0 from the moment the core's link watcher finds that the link
+clock stopped while the link was out of reset (its ``lost`` flag) until the
+watcher sees the clock again. A link reset alone never clears it.
 It comes through a ctf_reset_sync on ``clk_free``, so it falls at once and
 rises on ``clk_free``; a link that was never present since the core's reset
 is not held by it. While it is 0 the pipeline's valid flags
@@ -123,8 +124,11 @@ backpressure).
 It also holds the two link watchers (ctf_link_watch, on ``clk_free``):
 ``heartbeat[g]`` is synchronized, a link is present while a change was seen in
 the last 8 cycles, and ``link_present`` is that. ``link_lost`` rises when a
-present link becomes absent and falls when it is present again; it is 0 after
-reset. A request ``stop_req_fe[g]``
+present link becomes absent, if a heartbeat change was seen since the link's
+reset was last released on the core clock (``link_clear_n[g]``, the core's
+copy of the link reset), and falls when the link is present again. It is 0
+after reset and while ``link_clear_n[g]`` is 0, because a link reset stops the
+heartbeat too and must not hold the ingest past its own release. A request ``stop_req_fe[g]``
 (synchronized) while absent raises ``sub_ack[g]`` and ``hold[g]``. ``sub_ack``
 falls when the request falls; ``hold`` falls when the request has fallen and
 the link is present.
