@@ -4,6 +4,8 @@ source flow/common.tcl
 source flow/scan_clock.tcl
 source flow/port_clock.tcl
 source flow/port_buffer.tcl
+source flow/clock_slew.tcl
+source flow/clock_tree.tcl
 
 load_stage_corners 7_cts
 setup_timing_propagated
@@ -25,11 +27,14 @@ report_stage 8_1_route
 # judged too.
 global_route -start_incremental
 port_clock_balance -global_routing
+set ::block [ord::get_db_block]
+clock_slew_repair $::env(CLOCK_SLEW_LIMIT) $::env(CLOCK_SLEW_ROUNDS)
+own_tree_even_all -global_routing
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 
 # Repairs move cells, so the routes are redone around them
 repair_design_all_nets
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) \
   -max_utilization $::env(MAX_REPAIR_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_utilization $::env(MAX_REPAIR_UTILIZATION)

@@ -320,10 +320,30 @@ proc own_tree_late {inst} {
   return $latest
 }
 
+# A master swap that keeps the cell's protection from repairs
+proc own_tree_swap {inst name} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $name]
+  $inst setDoNotTouch $kept
+}
+
+# Slew at the far end of an inverter's net, where its loads see it
+proc own_tree_load_slew {inst} {
+  set output [scan_clock_output $inst]
+  set slew [get_property [scan_clock_pin $output] slew_max]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [scan_clock_pin $iterm] slew_max])}]
+    }
+  }
+  return $slew
+}
+
 # Early branches take smaller inverters, level by level from the top, while
 # that keeps their registers no later than the latest of the gate and the
-# inverter's edge within the slew limit
-proc own_tree_even {tag levels} {
+# edge at the inverter's loads within the slew limit
+proc own_tree_even {tag levels {parasitics -placement}} {
   set family $::env(OWN_TREE_INVERTERS)
   for {set k 0} {$k < [llength $family] - 1} {incr k} {
     set smaller([lindex $family $k]) [lindex $family [expr {$k + 1}]]
@@ -340,7 +360,7 @@ proc own_tree_even {tag levels} {
       lappend drivers $inst
     }
     for {set round 0} {$round < 4} {incr round} {
-      estimate_parasitics -placement
+      estimate_parasitics $parasitics
       set target -1e30
       foreach inst $drivers {
         set late($inst) [own_tree_late $inst]
@@ -350,19 +370,19 @@ proc own_tree_even {tag levels} {
       foreach inst $drivers {
         set master [[$inst getMaster] getName]
         if {$target - $late($inst) > $::env(OWN_TREE_EVEN) && [info exists smaller($master)]} {
-          $inst swapMaster [[ord::get_db] findMaster $smaller($master)]
+          own_tree_swap $inst $smaller($master)
           lappend tried $inst
         }
       }
       if {[llength $tried] == 0} {
         break
       }
-      estimate_parasitics -placement
+      estimate_parasitics $parasitics
       set kept 0
       foreach inst $tried {
-        set slew [get_property [scan_clock_pin [scan_clock_output $inst]] slew_max]
+        set slew [own_tree_load_slew $inst]
         if {[own_tree_late $inst] > $target || $slew > $::env(OWN_TREE_MAX_SLEW)} {
-          $inst swapMaster [[ord::get_db] findMaster $larger([[$inst getMaster] getName])]
+          own_tree_swap $inst $larger([[$inst getMaster] getName])
         } else {
           incr kept
         }
@@ -373,8 +393,25 @@ proc own_tree_even {tag levels} {
       }
     }
   }
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   return $swaps
+}
+
+# Every own tree evened again, on the given parasitics
+proc own_tree_even_all {parasitics} {
+  set ::block [ord::get_db_block]
+  set levels [dict create]
+  foreach inst [$::block getInsts] {
+    if {[regexp {^own_tree_(.+)_([0-9]+)_[0-9]+$} [$inst getName] -> tag level]} {
+      if {![dict exists $levels $tag] || [dict get $levels $tag] < $level} {
+        dict set levels $tag $level
+      }
+    }
+  }
+  dict for {tag count} $levels {
+    set swaps [own_tree_even $tag $count $parasitics]
+    puts "own tree: $tag, $swaps inverters made smaller on early branches ($parasitics)"
+  }
 }
 
 # The gates of the listed clocks whose branches hold at least the given

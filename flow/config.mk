@@ -147,25 +147,26 @@ export PORT_CLOCK_MUX = sky130_fd_sc_hd__mux2_8
 export PORT_CLOCK_STEP = 1200
 export PORT_CLOCK_INSET = 20
 
-# Own levels of clk_core's tree above the builder's leaf buffers
+# Own levels of each tree above the builder's leaf buffers
 # (flow/clock_tree.tcl): clock inverters split from the top down, in twos
 # where the wires are long and in fours below, one inverter to at most
-# 0.30 pF on the placement estimate (met3 at 0.215 fF/um), and inverters of
+# 0.20 pF on the placement estimate (met3 at 0.215 fF/um), and inverters of
 # early branches made smaller while they stay within 0.04 ns of the latest
-# and 0.35 ns of slew. The root gate stands 12 um below its scan mux and
-# drives a trunk of its own to the top node (with an offset of 0 it would
-# stay beside the top node behind a clkbuf_16). The builder's leaf buffers
-# stay (OWN_TREE_LEAF empty; naming a clock inverter replaces them). Branches
-# of under 500 registers (the twin) keep the builder's tree.
+# and their loads within 0.35 ns of slew. Each root gate stands 12 um below
+# its scan mux and drives a trunk of its own to the top node (with an offset
+# of 0 it would stay beside the top node behind a clkbuf_16). The builder's
+# leaf buffers stay (OWN_TREE_LEAF empty; naming a clock inverter replaces
+# them). Branches of under 200 registers (clk_core's twin) keep the
+# builder's tree.
 export OWN_TREE_INVERTER = sky130_fd_sc_hd__clkinv_16
 export OWN_TREE_INVERTERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
 export OWN_TREE_GATE = sky130_fd_sc_hd__sdlclkp_4
 export OWN_TREE_GATE_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export OWN_TREE_GATE_OFFSET = 12
 export OWN_TREE_LEAF =
-export OWN_TREE_FANOUTS = clk_core {2 2 4 4 4}
-export OWN_TREE_MIN_SINKS = 500
-export OWN_TREE_MAX_LOAD = 0.30
+export OWN_TREE_FANOUTS = clk_core {2 2 4 4 4} clk_mrg {2 2 4} clk_fe0 {2 2 4} clk_fe1 {2 2 4}
+export OWN_TREE_MIN_SINKS = 200
+export OWN_TREE_MAX_LOAD = 0.20
 export OWN_TREE_WIRE_CAP = 0.000215
 export OWN_TREE_EVEN = 0.04
 export OWN_TREE_MAX_SLEW = 0.35
@@ -177,6 +178,18 @@ export HOLD_SLACK_MARGIN = 0.10
 # on li1.
 export GRT_SIGNAL_LAYERS = met1-met4
 export GRT_CLOCK_LAYERS = met3-met4
+# Setup margin of the repair on the global routes: the routed ECO could not
+# win back a path that global routing had left at +0.04 ns (run 012)
+export GRT_SETUP_MARGIN = 0.2
+# Clock cells are driven up, or split, until their loads see at most this
+# slew on the global routes: sign-off read clock pins at up to 1.36 times the
+# flow's routed figure on run 011, and 0.5 / 1.36 is 0.37 ns.
+export CLOCK_SLEW_LIMIT = 0.35
+export CLOCK_SLEW_ROUNDS = 4
+# Only the own tree's bottom inverters and the builder's buffers below its
+# root are split: the trunks' single stages are long by design, and a split
+# higher up would add a branch of other latency.
+export CLOCK_SPLIT_CELLS = ^(own_tree_.*_1_[0-9]+|clkbuf_([1-9]|leaf))
 # 30% below the antenna ratios leaves room for the detailed routes, which
 # run longer than the global estimate.
 # The detailed router keeps to met1 and up as well, reaching down to li1 only
