@@ -461,7 +461,8 @@ proc own_trees {} {
     set built 0
     foreach branch [lsort -integer -decreasing -index 1 $branches] {
       lassign $branch domain count gate
-      if {$domain ne $port || $count < $::env(OWN_TREE_MIN_SINKS)} {
+      if {$domain ne $port || $count < $::env(OWN_TREE_MIN_SINKS)
+          || $built >= $::env(OWN_TREE_BRANCHES)} {
         continue
       }
       set tag ${port}_$built

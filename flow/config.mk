@@ -156,16 +156,17 @@ export PORT_CLOCK_INSET = 20
 # its scan mux and drives a trunk of its own to the top node (with an offset
 # of 0 it would stay beside the top node behind a clkbuf_16). The builder's
 # leaf buffers stay (OWN_TREE_LEAF empty; naming a clock inverter replaces
-# them). Branches of under 200 registers (clk_core's twin) keep the
-# builder's tree.
+# them). Only the largest branch of each clock gets an own tree, and only
+# with 200 registers or more; the other keeps the builder's tree.
 export OWN_TREE_INVERTER = sky130_fd_sc_hd__clkinv_16
 export OWN_TREE_INVERTERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
 export OWN_TREE_GATE = sky130_fd_sc_hd__sdlclkp_4
 export OWN_TREE_GATE_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export OWN_TREE_GATE_OFFSET = 12
 export OWN_TREE_LEAF =
-export OWN_TREE_FANOUTS = clk_core {2 2 4 4 4} clk_mrg {2 2 4} clk_fe0 {2 2 4} clk_fe1 {2 2 4}
+export OWN_TREE_FANOUTS = clk_core {2 2 4 4 4} clk_mrg {2 2 4}
 export OWN_TREE_MIN_SINKS = 200
+export OWN_TREE_BRANCHES = 1
 export OWN_TREE_MAX_LOAD = 0.20
 export OWN_TREE_WIRE_CAP = 0.000215
 export OWN_TREE_EVEN = 0.04
