@@ -114,10 +114,11 @@ case.
        counted in shift mode as well, where clk_scan runs through it (the
        plan, section Clock insertion and skew).
      - the clock skew and insertion script over all registers and macro clock
-       pins, every corner, both modes; on run 011 skew is 0.657 ns on
-       clk_core and within 0.6 ns on the others, and insertion at ss is over
-       budget on every tree (clk_core 4.25 ns against 4.0, clk_mrg 5.31
-       against 3.5)
+       pins, every corner, both modes; on run 012 skew is within 0.6 ns on
+       every tree (0.53 ns at most), clk_mrg meets its budget (3.33 ns), and
+       insertion at ss is over budget on clk_core (4.12 ns against 4.0),
+       clk_fe0 and clk_fe1 (3.75 and 3.77 ns against 3.5) and every tree
+       through clk_scan
    * - R11
      - Setting ROWS to the value nearest 90,000 placed cells picked 7 once
        placement added its 6%, which gives nine SRAMs. The link stage

@@ -118,4 +118,13 @@ on. Hold is at ff_n40C_1v95.
      - 840 tracks on 709 gcell edges after the repairs of global routing, no edge short of tracks
      - 0 router violations, 0 wiring faults; sign-off DRC passes
      - 5.63 (cells, taps and macros, 62% of the core)
+   * - first beat after a link reset, own trees on clk_mrg, clock slew on the global routes (record 012)
+     - 533d02f (RTL), 807a672 (flow), a4d6360 (bench)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.456 (sign-off: +0.231, the worst setup path, a clk_mrg input; recovery +0.414)
+     - 0.000
+     - +0.113 (sign-off: +0.0986 functional and shift)
+     - 416 tracks on 369 gcell edges after the repairs of global routing, no edge short of tracks
+     - 0 router violations, 0 wiring faults; sign-off DRC passes
+     - 5.64 (cells, taps and macros, 62% of the core)
 
