@@ -274,9 +274,14 @@ Not done
 --------
 
 * clk_fe0 and clk_fe1 stay later than on run 010 (3.75 and 3.77 ns at ss
-  against 3.59 and 3.67, and 3.5 in the budget); the own trees that met them
-  cost the core's recovery in global routing on two layouts, and why was not
-  found.
+  against 3.59 and 3.67, and 3.5 in the budget). The own trees that met them
+  left the core's recovery at +0.094 ns on the global routes, against +0.334
+  ns without them: a rerun of that trial to global routing, read after the
+  sign-off, shows the reset sync's and the far register's clocks within
+  0.03 ns of the kept layout's, but the reset's own path 0.30 ns longer
+  (10.2 ns through some 45 buffers in series). The core's reset net is a
+  chain that repair builds, not a tree, and small changes elsewhere move it
+  by more than its margin; that was not mended.
 * clk_core's insertion (4.12 ns) and every tree through clk_scan (4.19 to
   4.38 ns) stay over the budgets, though earlier than on run 010.
 * The control mutant survivors 94, 99, 101, 105 and 110 were not analysed,
