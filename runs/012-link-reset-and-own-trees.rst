@@ -277,9 +277,9 @@ Not done
   against 3.59 and 3.67, and 3.5 in the budget). The own trees that met them
   left the core's recovery at +0.094 ns on the global routes, against +0.334
   ns without them: a rerun of that trial to global routing, read after the
-  sign-off, shows the reset sync's and the far register's clocks within
-  0.03 ns of the kept layout's, but the reset's own path 0.30 ns longer
-  (10.2 ns through some 45 buffers in series). The core's reset net is a
+  sign-off, shows the reset synchronizer's clock 0.03 ns and the far
+  register's 0.07 ns later than on the kept layout, but the reset's own path
+  0.28 ns longer (about 10 ns through some 45 buffers in series). The core's reset net is a
   chain that repair builds, not a tree, and small changes elsewhere move it
   by more than its margin; that was not mended.
 * clk_core's insertion (4.12 ns) and every tree through clk_scan (4.19 to
