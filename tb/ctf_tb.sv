@@ -1209,6 +1209,42 @@ module ctf_tb;
       note($sformatf("stop and restart took %0.0f core cycles", $realtime / core_period));
     endtask
 
+    // A merger stop of 5,700 core cycles at 2 tracklets per bin, the longest that the buffer absorbs, with
+    // min_length 8. Only stage 6 sends tracklets then, so it alone stalls on the full buffer while the stages below
+    // keep filling its work, and it resumes each stalled bin from its own table and counts.
+    task run_stall_last_stage();
+      int first_bin;
+      int pattern_bin;
+      int last_bin;
+      settings.min_length = 8;
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+
+      // Two tracks over all rows in every bin, with time slopes +1, 0 and -1 in turn and each slope on its own
+      // two pads. Row 7 then holds clusters in every third bin only, so the first candidate of a seed bin's
+      // window lies one bin later than that of the seed bin after it, or two bins earlier.
+      pattern_bin = first_bin + 8;
+      last_bin = pattern_bin + 340;
+      for (int b = pattern_bin; b <= last_bin; b++) begin
+        int slope;
+        slope = 1 - b % 3;
+        for (int i = 0; i < 2; i++) begin
+          scene.add_track(b - 6 * slope, slope, 3.0 + 5.0 * (1 - slope) + 15.0 * i, 0.0, 0, ROWS - 1, 260);
+        end
+      end
+      scene.live(pattern_bin - 8, last_bin + 8);
+      ready_mode = READY_RANDOM;
+      ready_percent = 95;
+      wait_beat(0, pattern_bin + 20, 0);
+
+      note("merger stop of 5,700 core cycles with only stage 6 sending");
+      set_stop(DOMAIN_MRG, 1'b1);
+      #(5700 * core_period);
+      if (stop_ack_mrg !== 1'b1) error("stop_ack_mrg did not rise during the merger stop");
+      set_stop(DOMAIN_MRG, 1'b0);
+      wait_ack(DOMAIN_MRG, 1'b0, 10 * merger_period);
+      finish_run();
+    endtask
+
     // Resets a link between two of its markers, releasing it just before the next marker
     task link_reset_at_marker(int group, output int reset_frame);
       int domain;
@@ -2785,6 +2821,7 @@ module ctf_tb;
       "reset_alone": parts.push_back("link_reset_first_beat");
       "link_loss": parts.push_back("link_loss_marker");
       "reset_stopped": parts.push_back("stop_in_reset");
+      "stop_restart": parts.push_back("stall_last_stage");
       default: ;
     endcase
   endfunction
@@ -2808,6 +2845,7 @@ module ctf_tb;
       "link_loss_marker": sequences.run_link_loss_marker();
       "stop_in_reset": sequences.run_stop_in_reset();
       "link_reset_first_beat": sequences.run_link_reset_first_beat();
+      "stall_last_stage": sequences.run_stall_last_stage();
       default: error($sformatf("no run named %s", name));
     endcase
   endtask
