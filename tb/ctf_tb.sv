@@ -2342,6 +2342,60 @@ module ctf_tb;
       check_status();
     endtask
 
+    // A core stop requested in a configuration frame of counter reads, right after a bin of row 5 with ten
+    // clusters. The row counts the two past the eighth when the next bin closes, which is the last close before
+    // the gate, and the drain holds the frame's commands until the restart.
+    task run_stop_overflow_read();
+      int first_bin;
+      int stop_frame;
+      int resume_frame;
+      int checked;
+      ctf_command commands [$];
+      ctf_frame frame;
+      bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
+      ready_mode = READY_ALWAYS;
+      stop_frame = now_bin() + 6;
+      resume_frame = stop_frame + 4;
+      for (int p = 1; p < 30; p += 3) scene.add_peak(stop_frame - 1, 5, p, 200 + 7 * p);
+      scene.add_tracks(resume_frame + 8, resume_frame + 60, 2.5, 0.8, 1.5);
+
+      // The restart count tells which reads ran after the restart
+      commands.push_back(read_command(ADDRESS_RESTARTS));
+      for (int i = 1; i < COMMANDS_PER_FRAME; i++) commands.push_back(read_command(ADDRESS_OVERFLOW + 5));
+      frame = command_frame(commands, 1);
+      frame.index = stop_frame;
+      stream[0].place(frame);
+
+      note("core stop requested in a configuration frame of counter reads");
+      wait_beat(0, stop_frame, 12);
+      set_stop(DOMAIN_CORE, 1'b1);
+      wait_ack(DOMAIN_CORE, 1'b1, 80 * core_period);
+      wait_beat(0, resume_frame, 6);
+      set_stop(DOMAIN_CORE, 1'b0);
+      wait_ack(DOMAIN_CORE, 1'b0, 10 * core_period);
+      count_restart();
+      board.begin_segment(stop_frame + 3, settings);
+      add_core_outage("stop in a configuration frame", stop_frame, resume_frame, 0);
+      dropped_minimum[0] = 1;
+      dropped_minimum[1] = 1;
+      wait_commands(commands, stop_frame, 40);
+
+      // The gate closes with every row engine idle, so a read after the restart sees the bin's two lost clusters
+      checked = 0;
+      for (int i = 1; i < commands.size(); i++) begin
+        if (!commands[0].done || commands[0].result != 1) break;
+        checked++;
+        if (commands[i].result != 2) begin
+          error($sformatf("read %0d of the overflow counter of row 5 after the core restart gave %0d; the two clusters lost in the bin before the stop must be counted before the core's gate closes",
+                          i, commands[i].result));
+        end
+      end
+      note($sformatf("the restart count read %0d, and %0d overflow reads ran after the restart", commands[0].result, checked));
+      finish_run();
+      check_status();
+      if (board.model_overflow(5) != 2) error($sformatf("the model counts %0d clusters lost on row 5, expected 2", board.model_overflow(5)));
+    endtask
+
     // One write to a pedestal of link 1, with rst_fe1_n asserted offset_ns after the command beat is driven
     // (offset_ns < 0: no reset). Returns the command and the time of the assertion.
     task write_under_reset(real offset_ns, output ctf_command command, output real beat_ns, output real reset_ns);
@@ -2822,6 +2876,7 @@ module ctf_tb;
       "link_loss": parts.push_back("link_loss_marker");
       "reset_stopped": parts.push_back("stop_in_reset");
       "stop_restart": parts.push_back("stall_last_stage");
+      "core_phase": parts.push_back("stop_overflow_read");
       default: ;
     endcase
   endfunction
@@ -2846,6 +2901,7 @@ module ctf_tb;
       "stop_in_reset": sequences.run_stop_in_reset();
       "link_reset_first_beat": sequences.run_link_reset_first_beat();
       "stall_last_stage": sequences.run_stall_last_stage();
+      "stop_overflow_read": sequences.run_stop_overflow_read();
       default: error($sformatf("no run named %s", name));
     endcase
   endtask
