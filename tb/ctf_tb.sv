@@ -1645,6 +1645,27 @@ module ctf_tb;
       group_blocked[group] = 0;
     endtask
 
+    // Lets a link clock vanish, and requests a stop that is acknowledged from the core side and ends while the clock
+    // is still away. The link is held out of frame until the clock returns, out of step with the beat it lost.
+    task lose_link_stopped_away(int group, int lost_frames, output int lost_frame, output int back_frame);
+      int domain;
+      domain = group == 0 ? DOMAIN_FE0 : DOMAIN_FE1;
+      lost_frame = link_frame[group] + 1;
+      wait_beat(group, lost_frame, 8);
+      link_enable[group] = 0;
+      group_blocked[group] = 1;
+      #(20 * core_period);
+      set_stop(domain, 1'b1);
+      wait_ack(domain, 1'b1, 30 * core_period);
+      hold_ack(domain, 1'b1, 20 * core_period);
+      set_stop(domain, 1'b0);
+      wait_ack(domain, 1'b0, 30 * core_period);
+      back_frame = lost_frame + lost_frames;
+      wait_beat(group, back_frame, 5);
+      link_enable[group] = 1;
+      group_blocked[group] = 0;
+    endtask
+
     task run_link_loss();
       int first_bin;
       int lost_frame;
@@ -1681,6 +1702,14 @@ module ctf_tb;
       note("clk_fe1 vanishes and its stop is requested");
       lose_link(1, 8, 1, lost_frame, back_frame);
       add_outage("loss of link 1 with a stop", 0, 1, bin_of(1, lost_frame), bin_of(1, lost_frame),
+                 bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
+
+      // Lost, with a stop that ends before the clock returns: the link resumes out of frame, so the marker after
+      // the return is no framing error
+      wait_frames(15);
+      note("clk_fe1 vanishes and its stop is requested and released before the clock returns");
+      lose_link_stopped_away(1, 8, lost_frame, back_frame);
+      add_outage("loss of link 1 with a stop that ended before the return", 0, 1, bin_of(1, lost_frame), bin_of(1, lost_frame),
                  bin_of(1, back_frame + 1), bin_of(1, back_frame + 2));
 
       // Lost while the core is stopped
