@@ -1211,7 +1211,7 @@ module ctf_tb;
 
     // A merger stop of 5,700 core cycles at 2 tracklets per bin, the longest that the buffer absorbs, with
     // min_length 8. Only stage 6 sends tracklets then, so it alone stalls on the full buffer while the stages below
-    // keep filling its work, and it resumes each stalled bin from its own table and counts.
+    // run on, and every tracklet must still arrive with no bin skipped.
     task run_stall_last_stage();
       int first_bin;
       int pattern_bin;
@@ -1220,8 +1220,9 @@ module ctf_tb;
       bring_up(PEDESTALS_SPARSE, 300.0, first_bin);
 
       // Two tracks over all rows in every bin, with time slopes +1, 0 and -1 in turn and each slope on its own
-      // two pads. Row 7 then holds clusters in every third bin only, so the first candidate of a seed bin's
-      // window lies one bin later than that of the seed bin after it, or two bins earlier.
+      // two pads. Row 7 then holds clusters in every third bin only, and the first candidate lies one bin after
+      // the seed bin, in it and one bin before it in turn, never at the same window position for two adjacent
+      // seed bins.
       pattern_bin = first_bin + 8;
       last_bin = pattern_bin + 340;
       for (int b = pattern_bin; b <= last_bin; b++) begin
@@ -2411,12 +2412,13 @@ module ctf_tb;
 
       // The gate closes with every row engine idle, so a read after the restart sees the bin's two lost clusters
       checked = 0;
-      for (int i = 1; i < commands.size(); i++) begin
-        if (!commands[0].done || commands[0].result != 1) break;
-        checked++;
-        if (commands[i].result != 2) begin
-          error($sformatf("read %0d of the overflow counter of row 5 after the core restart gave %0d; the two clusters lost in the bin before the stop must be counted before the core's gate closes",
-                          i, commands[i].result));
+      if (commands[0].done && commands[0].result == 1) begin
+        for (int i = 1; i < commands.size(); i++) begin
+          checked++;
+          if (commands[i].result != 2) begin
+            error($sformatf("read %0d of the overflow counter of row 5 after the core restart gave %0d; the two clusters lost in the bin before the stop must be counted before the core's gate closes",
+                            i, commands[i].result));
+          end
         end
       end
       note($sformatf("the restart count read %0d, and %0d overflow reads ran after the restart", commands[0].result, checked));
