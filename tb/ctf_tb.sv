@@ -2422,6 +2422,7 @@ module ctf_tb;
         end
       end
       note($sformatf("the restart count read %0d, and %0d overflow reads ran after the restart", commands[0].result, checked));
+      if (checked == 0) error("no overflow read of row 5 ran after the core restart, so the part checked nothing");
       finish_run();
       check_status();
       if (board.model_overflow(5) != 2) error($sformatf("the model counts %0d clusters lost on row 5, expected 2", board.model_overflow(5)));
