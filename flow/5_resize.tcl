@@ -1,6 +1,9 @@
 # Placement repair, detailed placement and timing repair
 
 source flow/common.tcl
+source flow/scan_clock.tcl
+source flow/clock_tree.tcl
+source flow/reset_tree.tcl
 
 load_stage 4_place
 setup_timing
@@ -68,6 +71,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM input buffers: $sram_buffers"
+
+reset_trees
 
 estimate_parasitics -placement
 repair_design_all_nets

@@ -6,6 +6,7 @@ source flow/port_clock.tcl
 source flow/port_buffer.tcl
 source flow/clock_slew.tcl
 source flow/clock_tree.tcl
+source flow/reset_tree.tcl
 
 load_stage_corners 7_cts
 setup_timing_propagated
@@ -30,6 +31,7 @@ port_clock_balance -global_routing
 set ::block [ord::get_db_block]
 clock_slew_repair $::env(CLOCK_SLEW_LIMIT) $::env(CLOCK_SLEW_ROUNDS)
 own_tree_even_all -global_routing
+reset_tree_repair -global_routing $::env(RESET_TREE_GRT_SLEW) $::env(RESET_TREE_SLEW_ROUNDS)
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 
 # Repairs move cells, so the routes are redone around them

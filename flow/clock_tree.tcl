@@ -22,9 +22,7 @@
 #
 # The leaf buffers can be replaced by clock inverters (OWN_TREE_LEAF), which
 # saves a level; on run 010's trials that loaded single branches to 0.45 to
-# 0.57 pF and read 0.44 ns of slew, so the buffers stay. On the link domains
-# the same levels gained nothing at the latest register and spread their
-# registers by 0.4 to 0.6 ns, so the builder's trees stay there.
+# 0.57 pF and read 0.44 ns of slew, so the buffers stay.
 
 proc own_tree_pin_cap {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -462,7 +460,7 @@ proc own_trees {} {
     foreach branch [lsort -integer -decreasing -index 1 $branches] {
       lassign $branch domain count gate
       if {$domain ne $port || $count < $::env(OWN_TREE_MIN_SINKS)
-          || $built >= $::env(OWN_TREE_BRANCHES)} {
+          || $built >= [dict get $::env(OWN_TREE_BRANCHES) $port]} {
         continue
       }
       set tag ${port}_$built

@@ -90,6 +90,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_STRIP_BLOCKAGES = 1
 export BUFFER_MACRO_PREFIX = u_tracklet_buffer.
 
+# Reset trees (flow/reset_tree.tcl): the core's reset and each link's reset
+# get a balanced buffer tree below the synchronizer's test bypass in place of
+# the chains that placement's repair builds, in fours from the top: about 29
+# registers a bottom buffer on the core (7,500), 20 on a link (1,300). Each
+# buffer drives at most 0.15 pF as the tree is split, and no wire of the tree
+# runs over 600 um. Then cells whose loads see over 0.30 ns on the placement
+# estimate are driven up, split or repeated, in up to six rounds. Repairs
+# leave the tree alone.
+export RESET_TREE_FANOUTS = u_core_reset {4 4 4 4} g_group[0].u_reset {4 4 4} g_group[1].u_reset {4 4 4}
+export RESET_TREE_BUFFER = sky130_fd_sc_hd__buf_12
+export RESET_TREE_ROOT_BUFFER = sky130_fd_sc_hd__buf_16
+export RESET_TREE_INVERTER = sky130_fd_sc_hd__clkinv_8
+export RESET_TREE_MAX_LOAD = 0.15
+export RESET_TREE_STEP = 600
+export RESET_TREE_MAX_SLEW = 0.30
+export RESET_TREE_SLEW_ROUNDS = 6
+# The same repair on the global routes, where the tree's loads read up to 1.8
+# times the placement estimate; 0.30 ns there leaves room for detailed routing
+# and for sign-off's extraction.
+export RESET_TREE_GRT_SLEW = 0.30
+
 # Placement repair and timing repair
 export SETUP_SLACK_MARGIN = 0.0
 export MAX_REPAIR_UTILIZATION = 70
@@ -146,6 +167,10 @@ export PORT_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
 export PORT_CLOCK_MUX = sky130_fd_sc_hd__mux2_8
 export PORT_CLOCK_STEP = 1200
 export PORT_CLOCK_INSET = 20
+# A twin branch that comes more than 0.1 ns before its domain's gated branch
+# gets clkbuf_2 stages (about 0.2 ns each at ss) ahead of its gate
+export PORT_CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_2
+export PORT_CLOCK_BALANCE_MARGIN = 0.10
 
 # Own levels of each tree above the builder's leaf buffers
 # (flow/clock_tree.tcl): clock inverters split from the top down, in twos
@@ -156,17 +181,26 @@ export PORT_CLOCK_INSET = 20
 # its scan mux and drives a trunk of its own to the top node (with an offset
 # of 0 it would stay beside the top node behind a clkbuf_16). The builder's
 # leaf buffers stay (OWN_TREE_LEAF empty; naming a clock inverter replaces
-# them). Only the largest branch of each clock gets an own tree, and only
-# with 200 registers or more; the other keeps the builder's tree.
+# them). Branches with 200 registers or more get an own tree: the largest of
+# clk_core and of clk_mrg, and both of each link (its gated and its free
+# branch, which an own tree on one alone left 0.74 ns apart); the others
+# keep the builder's tree. clk_fe1's leaf buffers lie along the north edge
+# and around the bank row's east end, and are split in fours below the top:
+# with {2 2 4} a bottom inverter drove 0.39 pF and read 0.51 ns at its
+# loads routed, with {2 2 8} one branch came 0.68 ns after the earliest.
+# Down to clkinv_1 the early branches can be slowed far enough: with clkinv_4
+# the smallest, 29 of clk_fe1's 32 bottom inverters stood at it and the
+# domain's skew was 0.64 ns routed, against 0.55 with the two smaller sizes.
 export OWN_TREE_INVERTER = sky130_fd_sc_hd__clkinv_16
-export OWN_TREE_INVERTERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+export OWN_TREE_INVERTERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 \
+  sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1
 export OWN_TREE_GATE = sky130_fd_sc_hd__sdlclkp_4
 export OWN_TREE_GATE_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export OWN_TREE_GATE_OFFSET = 12
 export OWN_TREE_LEAF =
-export OWN_TREE_FANOUTS = clk_core {2 2 4 4 4} clk_mrg {2 2 4}
+export OWN_TREE_FANOUTS = clk_core {2 2 4 4 4} clk_mrg {2 2 4} clk_fe0 {2 2 4} clk_fe1 {2 4 4}
 export OWN_TREE_MIN_SINKS = 200
-export OWN_TREE_BRANCHES = 1
+export OWN_TREE_BRANCHES = clk_core 1 clk_mrg 1 clk_fe0 2 clk_fe1 2
 export OWN_TREE_MAX_LOAD = 0.20
 export OWN_TREE_WIRE_CAP = 0.000215
 export OWN_TREE_EVEN = 0.04
@@ -205,8 +239,8 @@ export DETAILED_ROUTE_ITERATIONS = 64
 # Timing ECO on the routed layout
 # The margins cover the step from the flow's nominal extraction to sign-off's
 # maximum and minimum RC, about 11% of the wire part of each path. The core's
-# reset reaches the far registers through some 35 buffers, on which sign-off
-# read recovery 0.27 ns worse than the flow (run 011), so setup-type checks
+# reset reached the far registers through some 35 buffers on run 011, where
+# sign-off read recovery 0.27 ns worse than the flow, so setup-type checks
 # get 0.35 ns.
 export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 0.35

@@ -265,6 +265,34 @@ proc port_clock_balance {estimate} {
         puts [format "port clock: %s, a chain buffer out, %.3f ns earlier" [$gate getName] $gain]
       }
       lassign [port_clock_mean $gate] count mean
+
+      # An early branch gets clock buffers ahead of its gate, one at a time,
+      # while each brings its mean closer to the reference's. With own trees
+      # on both link branches the twin's short trunk came 0.4 to 0.55 ns
+      # early, which set the domain's skew.
+      for {set added 0} {$added < 10 && $target - $mean > $::env(PORT_CLOCK_BALANCE_MARGIN)} {incr added} {
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        set index 0
+        while {[$::block findInst port_clock_delay_[incr index]] ne "NULL"} {}
+        lassign [scan_clock_centre $gate] x y
+        set cell [scan_clock_cell $::env(PORT_CLOCK_DELAY_CELL) port_clock_delay_$index \
+          [scan_clock_clear $x [expr {$y + 3.0}]] [list $clock_pin]]
+        [$cell findITerm A] connect $net
+        estimate_parasitics $estimate
+        set after [lindex [port_clock_mean $gate] 1]
+        if {$after - $target > $target - $mean} {
+          set cell_net [[scan_clock_output $cell] getNet]
+          $clock_pin disconnect
+          $clock_pin connect $net
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $cell_net
+          estimate_parasitics $estimate
+          break
+        }
+        puts [format "port clock: %s, a delay buffer in, %.3f ns later" [$gate getName] [expr {$after - $mean}]]
+        set mean $after
+      }
       puts [format "port clock: %s, %s, mean arrival %.3f ns against %.3f ns at %s" $domain [$gate getName] \
         $mean $target [$reference getName]]
     }
