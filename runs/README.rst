@@ -127,4 +127,13 @@ on. Hold is at ff_n40C_1v95.
      - 416 tracks on 369 gcell edges after the repairs of global routing, no edge short of tracks
      - 0 router violations, 0 wiring faults; sign-off DRC passes
      - 5.64 (cells, taps and macros, 62% of the core)
+   * - reset trees, own trees on the links, bench for three mutant survivors (record 013)
+     - 533d02f (RTL), a199dd8 (flow), 4de02d1 (bench)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.427 (sign-off: +0.424; recovery +0.336)
+     - 0.000
+     - +0.105 (sign-off: +0.0986 functional and shift, removal +0.0943)
+     - 509 tracks on 443 gcell edges after the repairs of global routing, no edge short of tracks
+     - 0 router violations, 0 wiring faults; sign-off DRC passes
+     - 5.68 (cells, taps and macros, 63% of the core)
 
