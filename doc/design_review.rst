@@ -114,11 +114,11 @@ case.
        counted in shift mode as well, where clk_scan runs through it (the
        plan, section Clock insertion and skew).
      - the clock skew and insertion script over all registers and macro clock
-       pins, every corner, both modes; on run 012 skew is within 0.6 ns on
-       every tree (0.53 ns at most), clk_mrg meets its budget (3.33 ns), and
-       insertion at ss is over budget on clk_core (4.12 ns against 4.0),
-       clk_fe0 and clk_fe1 (3.75 and 3.77 ns against 3.5) and every tree
-       through clk_scan
+       pins, every corner, both modes; on run 013 skew is within 0.6 ns on
+       every tree (0.55 ns at most), clk_fe0, clk_fe1 and clk_mrg meet their
+       budget (3.42, 3.17 and 3.28 ns), and insertion at ss is over budget
+       on clk_core (4.15 ns against 4.0) and every tree through clk_scan
+       (4.02 to 4.39 ns)
    * - R11
      - Setting ROWS to the value nearest 90,000 placed cells picked 7 once
        placement added its 6%, which gives nine SRAMs. The link stage
