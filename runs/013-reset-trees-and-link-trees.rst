@@ -274,4 +274,11 @@ Not done
   core's reset tree (an estimate of 0.63 to 0.72 of the supply); it cures
   such nets elsewhere with stronger drivers, but leaves the tree, which is
   kept from repairs. Sign-off has no noise check, and none was run.
-* ``.ci/run`` was not run on a clean clone of this commit.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of commit ca0ecee with an empty HOME
+(exit 0, 1 hour 59 minutes). Its flow, run from synthesis in a build folder
+of its own, gave the same final DEF as the signed-off layout (SHA-256
+b93aa9c562f7fcfd...), so the layout rebuilds from the committed files.
